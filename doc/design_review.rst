@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by readings that had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it by hand. A second reading later added three cases on resets and
+configuration errors (S1 to S3). The findings, the fix now in the design and
+the test or run that covers each are listed below. Bench runs are named by
+their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A block with no zero runs and 50 or 100 stored symbols. EOB alone forms
+       the last group, which has no stored word to carry its selector.
+     - high
+     - Every pass appends EOB as a virtual symbol for cost and count. The last
+       group's selector is held in a register.
+     - ``test=edges`` (49, 50, 51, 99, 100 and 101 stored symbols), checked
+       against the model, and the model's round trip through a bzip2 decoder
+   * - R2
+     - A 32 KiB block followed by 1-byte blocks on other engines. The short
+       blocks finish first and the tag cannot restore the order.
+     - high
+     - Packets leave in dispatch order through the order queue. The length is
+       carried as *n* - 1 in 15 bits.
+     - ``test=order``
+   * - R3
+     - A 32 KiB block of random bytes. bzip2's heap build does not fit the
+       rebuild budget.
+     - high
+     - Counting sort on a 6-bit key and a two-queue merge, with the worst case
+       stated in the specification.
+     - ``test=workload`` (figure ``block_cycles`` against 236,608)
+   * - R4
+     - Two blocks in a row on one engine with the kit's macro models, which OR
+       each write into the old word and start unknown.
+     - high
+     - The project's own macro models (a write replaces the word), checked
+       against the LEF pins, named to sign-off.
+     - ``test=workload`` (two blocks on every engine), gate-level runs from
+       random starts, ``scripts/check_macro_pins.py``
+   * - R5
+     - ``out_rst_n`` alone with words queued: the write side sees the read
+       pointer jump. ``core_rst_n`` alone sends stale words without ``tlast``.
+     - high
+     - Both resets are synchronized into both clocks, the FIFO is cleared on
+       both sides by a handshake, and a cut packet ends with an abort word.
+     - ``test=reset_core``, ``test=reset_out``, ``test=reset_both``
+   * - R6
+     - An idle engine with its clock gates closed when ``core_rst_n`` asserts.
+       Gated flops see no clock and stay unknown.
+     - medium
+     - Every clock-gate enable is forced on while its domain is in reset.
+     - four-state reset simulation, gate-level runs from random starts
+   * - R7
+     - ``core_rst_n`` falls just before an edge while valid and the registered
+       ready are 1, so the front end counts a beat that is lost.
+     - medium
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are ANDed with their own
+       domain's synchronizer outputs, which assert asynchronously.
+     - ``test=reset_core``, ``test=reset_out``
+   * - R8
+     - A configuration enabling no built engine, then a block. The block waits
+       for an engine and holds back the configuration that would enable one.
+     - medium
+     - Enables are masked with the built engines, and a configuration that
+       leaves none enabled is ignored and answered by an error status.
+     - ``test=config``
+   * - R9
+     - Sustained 32 KiB blocks from idle. Packets overlap the input stagger and
+       the fourth block exceeds 236,608 cycles.
+     - medium
+     - The dispatcher paces block starts by the previous length plus 3,700
+       cycles. The bound is engine time.
+     - ``test=workload`` (figure ``block_cycles``)
+   * - R10
+     - A 1-byte block. Five tables have no non-zero count, so a build over the
+       occurring symbols leaves 256 symbols without a length.
+     - medium
+     - Zero counts are raised to one, so every build has 258 leaves.
+     - ``test=edges`` (1 and 2 bytes, single-value blocks) and the model's
+       round trip
+   * - R11
+     - Symbol buffers in facing pairs with R0 orientation. The clock pin is
+       165 um from the nearest cell and its slew far above the limit.
+     - medium
+     - The buffer band is flipped (MX and R180) so clock, address and enables
+       are at the channel mouth, and the channels are routing-only.
+     - the placed layout, ``scripts/check_floorplan.py`` (orientations and
+       blockages), sign-off clock-pin slew and taps once routed
+   * - S1
+     - ``core_rst_n`` alone: the output domain's AND gate drops
+       ``m_axis_tvalid`` between ``out_clk`` edges while the DMA runs.
+     - high
+     - ``core_rst_n`` reaches the output domain only through a two-flop
+       synchronizer. The offered word is held until accepted, then the abort
+       word is sent.
+     - ``test=reset_offsets``
+   * - S2
+     - ``out_rst_n`` alone in mid-packet: words vanish and the remainder ends
+       with a good status word.
+     - high
+     - The arbiter stops writing while the output side is in reset, discards
+       the rest of the packet and sends one abort word.
+     - ``test=reset_out``
+   * - S3
+     - A rejected configuration's error status has no place in the output
+       order.
+     - medium
+     - The order queue has an entry type for it, so the status leaves in
+       input order as a one-word packet with the CFG flag.
+     - ``test=config``

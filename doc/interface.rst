@@ -1,0 +1,201 @@
+Interface
+=========
+
+Yellowhammer-BSE (level ``bse``) takes Burrows-Wheeler output on one 64-bit
+AXI4-Stream and returns one bzip2 block per input block on a second 64-bit
+AXI4-Stream. This chapter gives everything that is seen at the ports. Internal
+structure is in the specification chapter.
+
+Ports
+-----
+
+=================  =====  =====  ==========  =============================================
+Port               Dir    Width  Clock       Use
+=================  =====  =====  ==========  =============================================
+``core_clk``       in     1                  1.4 GHz core clock (714 ps)
+``core_rst_n``     in     1      async       core reset, active low
+``out_clk``        in     1                  1.0 GHz stream fabric clock
+``out_rst_n``      in     1      async       output reset, active low
+``s_axis_tvalid``  in     1      core_clk    input beat valid
+``s_axis_tready``  out    1      core_clk    input beat accepted
+``s_axis_tdata``   in     64     core_clk    input data
+``s_axis_tlast``   in     1      core_clk    last beat of a packet
+``s_axis_tuser``   in     1      core_clk    1 on a configuration beat
+``m_axis_tvalid``  out    1      out_clk     output word valid
+``m_axis_tready``  in     1      out_clk     output word accepted
+``m_axis_tdata``   out    64     out_clk     output data
+``m_axis_tlast``   out    1      out_clk     last word of a packet (the status word)
+``m_axis_tuser``   out    1      out_clk     1 on a status word
+``scan_en``        in     1                  scan shift enable, 0 in functional mode
+``scan_in``        in     16                 scan chain inputs
+``scan_out``       out    16                 scan chain outputs
+=================  =====  =====  ==========  =============================================
+
+A beat is transferred on a rising clock edge at which valid and ready are both
+1. Byte *k* of a beat is ``tdata[8k+7:8k]`` on both streams.
+
+Input packets
+-------------
+
+Block packet
+~~~~~~~~~~~~
+
+A block packet is one header beat followed by the block's *n* bytes,
+eight to a beat, with ``tlast`` on the last beat. Byte 0 of the block is in
+``tdata[7:0]`` of the first data beat. Unused bytes of the last beat are
+ignored. ``s_axis_tuser`` is 0 on every beat.
+
+==========  ===============  ==================================================
+Bits        Field            Meaning
+==========  ===============  ==================================================
+31:0        block CRC        CRC-32 of the block's source data, returned in the status word
+46:32       origin pointer   bzip2 origin pointer, must be less than *n*
+61:47       length - 1       *n* - 1, so *n* is 1 to 32,768
+63:62       tag              returned in the status word
+==========  ===============  ==================================================
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is a single beat with ``s_axis_tuser`` = 1. Its
+``tlast`` is not checked.
+
+=====  ==============  =====================================================
+Bits   Field           Meaning
+=====  ==============  =====================================================
+3:0    engine enable   bit *e* enables engine *e*, masked with the engines that are built
+13:8   stream ID       returned in the status word of later blocks
+=====  ==============  =====================================================
+
+Other bits are ignored. After reset every built engine is enabled and the
+stream ID is 0. A configuration applies to the blocks whose header is accepted
+after it. A configuration that would leave no built engine enabled is ignored
+(enables and stream ID keep their values) and is answered by a configuration
+error status, in input order.
+
+Output packets
+--------------
+
+Block packet
+~~~~~~~~~~~~
+
+Each block leaves as one packet: the bzip2 block bit string in data words,
+then one status word. The bit string is packed most significant bit first into
+bytes, so bit 0 of the string is bit 7 of byte 0, and byte 0 is
+``tdata[7:0]`` of the first data word. The last data word is padded with zero
+bits. Data words have ``tuser`` = 0 and ``tlast`` = 0. The status word has
+``tuser`` = 1 and ``tlast`` = 1. A packet holds ceil(*L* / 64) data words for a
+block of *L* bits.
+
+Status word
+~~~~~~~~~~~
+
+=====  ==========  =================================================================
+Bits   Field       Meaning
+=====  ==========  =================================================================
+31:0   CRC         block CRC from the header
+51:32  bit length  *L*, bits from the block magic to the end of the last code
+57:52  stream ID   stream ID in force when the block's header was accepted
+59:58  tag         tag from the header
+60     LEN         the packet's beats did not match its length
+61     ORG         origin pointer not less than *n*
+62     CFG         configuration error status
+63     ABORT       packet cut by a reset
+=====  ==========  =================================================================
+
+A configuration error status is a packet of one status word with CFG = 1, the
+current stream ID, and every other field 0. An abort status word has ABORT = 1
+and every other field 0. The data words before an abort word in the same
+packet are a prefix of the block's true packet and must be discarded.
+
+Block bit string
+~~~~~~~~~~~~~~~~
+
+The bit string is a bzip2 block as a bzip2 decoder reads it, without the
+stream header, the end-of-stream marker and the combined CRC, which are added
+downstream when the blocks are joined at bit level.
+
+=================  ===========  =======================================================
+Field              Bits         Content
+=================  ===========  =======================================================
+block magic        48           0x314159265359
+block CRC          32           from the header
+randomised         1            0
+origin pointer     24           from the header, zero-extended
+bitmap             16 + 256     all ones (every byte value is in use)
+table count        3            6
+selector count     15           *G* = ceil((*S* + 1) / 50)
+selectors          1 to 6 each  move-to-front coded over the list 0 to 5, unary
+code lengths       6 tables     5-bit start length, then delta codes for 258 symbols
+data               variable     one code per symbol, end-of-block last
+=================  ===========  =======================================================
+
+*S* is the number of symbols after zero-run coding, end-of-block not counted.
+The alphabet always has 258 symbols (RUNA, RUNB, ranks 1 to 255 and
+end-of-block), six tables are always sent, and every code is at most 17 bits
+long. The way the tables are chosen is given in the specification. The codes
+are canonical, assigned in order of length and then of symbol, as bzip2
+assigns them.
+
+Errors
+------
+
+Blocks with errors are coded anyway, with flags in the status word.
+
+=========================================  ====================================================
+Case                                       Outcome
+=========================================  ====================================================
+``tlast`` before the last beat of *n*      missing bytes are coded as 0x00, LEN is set
+bytes
+no ``tlast`` on the last beat              beats are discarded up to and including the next
+                                           ``tlast``, LEN is set
+``tlast`` on the header beat               all *n* bytes are coded as 0x00, LEN is set
+origin pointer not less than *n*           the field is sent as given, ORG is set
+configuration enabling no built engine     ignored, one CFG status word in input order
+=========================================  ====================================================
+
+Order and shared resources
+--------------------------
+
+====================================  ==============================================================
+Where requests meet                   Outcome
+====================================  ==============================================================
+several engines idle                  the lowest-numbered idle enabled engine takes the block
+output order                          packets leave in the order their headers (and rejected
+                                      configurations) were accepted, never interleaved
+a short block behind a long one       its packet waits for the long block's packet
+block starts                          a block starts no sooner than the previous block's *n* plus
+                                      3,700 ``core_clk`` cycles after the previous start
+configuration against blocks          it applies from the next header on, blocks already
+in flight                             dispatched keep their stream ID
+order queue full (8 entries)          no header or configuration is accepted until an entry leaves
+same symbol counted back to back      every update is counted, the count path forwards updates in
+                                      flight
+symbol-buffer banks                   each engine's phases use the banks exclusively, except the
+                                      selection pass, whose cost and count readers are arbitrated
+output FIFO                           16 words, written in ``core_clk`` and read in ``out_clk``
+====================================  ==============================================================
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously inside the
+block. No port accepts a transfer while the logic behind it is in reset.
+
+==========================  =====================================================================
+Reset                       What it does
+==========================  =====================================================================
+``core_rst_n`` alone        Engines, dispatcher, order queue and arbiter are reset and every block
+                            in them is lost. ``s_axis_tready`` falls at the assertion. The output
+                            side completes the word on offer (held until accepted), discards the
+                            words left in the FIFO, and ends an open packet with an abort word.
+                            ``s_axis_tready`` stays 0 until the FIFO is cleared on both sides.
+``out_rst_n`` alone         The FIFO read side is reset and ``m_axis_tvalid`` falls at the
+                            assertion. Words in the FIFO are lost. After the release, if a packet
+                            lost words, the rest of it is discarded and one abort word is sent.
+                            Engines and dispatcher keep working.
+both                        Everything is reset. No abort word is sent.
+==========================  =====================================================================
+
+``m_axis_*`` change only on ``out_clk`` edges under ``core_rst_n`` alone.
+The minimum reset length is given in the integration chapter.

@@ -1,0 +1,298 @@
+Specification
+=============
+
+Yellowhammer-BSE is the entropy-coding back end of a bzip2-compatible
+compressor. It codes each block of Burrows-Wheeler output with move-to-front,
+zero-run (RUNA/RUNB) and six-table Huffman coding, and returns one bzip2 block
+per input block. The chip holds eight of these blocks, each behind a
+suffix-sort front end. The block is one flat level named ``bse`` on ASAP7,
+restricted to the yield-approved cell list, with ``core_clk`` at 1.4 GHz.
+The ports and packet formats are given in the interface chapter.
+
+Block structure
+---------------
+
+=========================  ========================  =====================================================
+Unit                       Module                    Job
+=========================  ========================  =====================================================
+input slice, dispatcher    ``bse_dispatch``          registers the input, decodes configuration, hands each
+                                                     block to an idle enabled engine one byte per cycle,
+                                                     keeps the order queue
+engine                     ``bse_engine``            codes one block at a time, ``ENGINES`` copies (2 to 4)
+output arbiter             ``bse_out_arbiter``       passes whole packets to the FIFO in order
+output FIFO                ``bse_async_fifo``        16 words of 66 bits in flip-flops, Gray pointers
+reset synchronizers        ``bse_reset_sync``        each reset into each clock
+=========================  ========================  =====================================================
+
+Each engine contains these units.
+
+=========================  ========================  =====================================================
+Unit                       Module                    Job
+=========================  ========================  =====================================================
+move-to-front              ``bse_mtf``               256-entry list in flip-flops, one byte per cycle
+zero-run coder             ``bse_zero_run``          RUNA/RUNB coding of rank-0 runs
+symbol buffer              ``bse_symbol_buffer``     four 2048x39 macros, four symbols a word
+table selector             ``bse_selector``          initial tables, cost of each 50-symbol group
+count unit                 ``bse_counter``           counts one symbol per cycle in two-port macros
+code-length builder        ``bse_code_builder``      six length-limited Huffman tables, canonical codes
+emitter                    ``bse_emitter``           block bit string packed to 64-bit words, status word
+sequencer                  ``bse_engine_control``    phases, clock-gate enables
+=========================  ========================  =====================================================
+
+SRAMs, clock gates and synchronizers are instantiated only inside the
+wrappers ``bse_sram_*``, ``bse_clock_gate`` and ``bse_sync``.
+
+Coding
+------
+
+The alphabet is fixed at 258 symbols because every byte value is marked in
+use. Move-to-front therefore runs on the bytes as they arrive, and every table
+gives all 258 symbols a length. The cost is a 272-bit bitmap and 1,548 code
+lengths in every block.
+
+Move-to-front
+~~~~~~~~~~~~~
+
+The list holds 0 to 255 in order at the start of each block. Each byte is
+replaced by its position in the list (its rank) and moved to the front.
+
+Zero-run coding
+~~~~~~~~~~~~~~~
+
+RUNA is symbol 0, RUNB symbol 1, rank *r* from 1 to 255 is symbol *r* + 1, and
+end-of-block (EOB) is symbol 257. A run of *z* rank-0 values is coded when it
+ends as bzip2 codes it: with *k* = *z* - 1, RUNB is sent if *k* is odd and RUNA
+if it is even, and while *k* is 2 or more, *k* becomes (*k* - 2) / 2 and the
+step repeats. *S* symbols are stored, at most *n*. EOB is not stored. Every
+pass treats index *S* as EOB.
+
+Histogram and initial tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The histogram *H* counts the stored symbols, and EOB once. The six initial
+tables are bzip2's partition of the histogram, exactly as in its encoder with
+six groups: each table covers a run of consecutive symbols holding about a
+sixth of the remaining count, cost 0 inside its run and 15 outside. With
+``remF`` = *S* + 1 and ``gs`` = 0, for ``nPart`` = 6 down to 1:
+
+#. ``tFreq`` = ``remF`` / ``nPart`` (integer division), ``ge`` = ``gs`` - 1,
+   ``aFreq`` = 0.
+#. While ``aFreq`` < ``tFreq`` and ``ge`` < 257, ``ge`` is incremented and
+   *H*\ [``ge``] added to ``aFreq``.
+#. If ``ge`` > ``gs``, ``nPart`` is neither 6 nor 1, and 6 - ``nPart`` is odd,
+   the last symbol is given back (``ge`` is decremented and its count taken off).
+#. Table ``nPart`` - 1 gets length 0 for symbols ``gs`` to ``ge`` and 15 for the
+   rest. ``gs`` = ``ge`` + 1 and ``remF`` is reduced by ``aFreq``.
+
+Selection passes
+~~~~~~~~~~~~~~~~
+
+Four passes each re-read the stored symbols. Symbols are taken in groups of 50,
+the last group ending with EOB, so there are *G* = ceil((*S* + 1) / 50)
+groups. For each group the cost of each table is the sum of its lengths over
+the group's symbols. The cheapest table is the group's selector, the lowest
+table number winning a tie, and the group's symbols are counted into that
+table. After each pass the six tables are rebuilt from those counts. The
+selectors of the fourth pass and the tables built after it are sent.
+
+Code-length build
+~~~~~~~~~~~~~~~~~
+
+A table is built from the counts *C* of its 258 symbols.
+
+#. The weight of a symbol is its count, raised to 1 if it is 0, as bzip2 does,
+   so every build has exactly 258 leaves. Weights fit 16 bits, because the
+   weights of one table add up to at most 32,769 + 257 = 33,026.
+#. Each weight gets a sort key of 6 bits: the weight itself below 4, else
+   4 x (*e* - 1) + *m*, where *e* is the position of its leading one and *m*
+   the two bits below it (keys 4 to 59). The key does not decrease as the
+   weight grows.
+#. The symbols are sorted by key, then by symbol number, with a counting sort
+   over the 64 keys.
+#. A two-queue merge builds the tree. The leaf queue holds the sorted symbols
+   and the node queue the new nodes in the order they are made. Each of the
+   257 steps takes the lighter head twice, the leaf on a tie, and makes a node
+   of the sum. The step records how many of its two children were nodes.
+#. The number of leaves at each depth follows from those records alone.
+   Nodes are taken from the node queue in the order they were made, so depth
+   does not increase with node number, and a walk from the root (node 256)
+   down to node 0 visits the levels in turn. Leaves at depth 17 or more are
+   counted at 17.
+#. If the Kraft sum then exceeds 1, one leaf at a time is moved from the
+   deepest level above 17 that has one down by a level, until the sum is at
+   most 1. A table whose tree is no deeper than 17 is left as built.
+#. Lengths are handed out along the sorted order, the longest to the lightest
+   symbols.
+
+The key loses at most a quarter of a weight's value, so the tree is a
+Huffman tree of weights within 25% of the true ones. The result is always a
+valid prefix code of at most 17 bits, complete unless the limit acted.
+
+Canonical codes
+~~~~~~~~~~~~~~~
+
+Codes are assigned as bzip2 assigns them: by length from 1 to 17, and within
+a length by symbol number, each code one more than the previous and shifted
+left by one when the length grows.
+
+Emission
+~~~~~~~~
+
+The emitter sends the fields of the block bit string listed in the interface
+chapter. Selectors are move-to-front coded over the list 0 to 5, which starts
+in order in every block, and each is sent as as many ones as its position
+followed by a zero. Each table's lengths are sent as a 5-bit start value equal
+to the length of symbol 0, then for each symbol "10" for each step up, "11"
+for each step down, and "0".
+
+Memories
+--------
+
+=====================  ======================  =======  ==========  =====  ============
+Use                    Macro                   Ports    Per engine  Total  Size (um)
+=====================  ======================  =======  ==========  =====  ============
+symbol buffer          ``fakeram7_2048x39``    1        4           16     20.33 x 166.60
+counts                 ``fakeregfile_128x64``  1R 1W    4           16     8.36 x 33.60
+code lengths           ``fakeram7_256x32``     1        1           4      8.36 x 42.00
+canonical codes        ``fakeram_256x128``     1        1           4      16.72 x 84.00
+builder workspace      ``fakeram_256x64``      1        1           4      16.72 x 42.00
+=====================  ======================  =======  ==========  =====  ============
+
+Every macro input and output is registered in its wrapper, so a read returns
+its data three cycles after the request. A read one cycle after a write to the
+same address returns the new data. A read and a write of the same word of the
+two-port macro at the same edge return the old data.
+
+The kit gives only typical Liberty for these macros, so every timing figure
+that involves a macro is an estimate. The kit's simulation models OR a write
+into the old word, and its ``fakeregfile_128x64`` model has the wrong ports, so
+the project's own models (a write replaces the word, the contents start
+unknown) are used in every simulation and named to sign-off. Their pins are
+checked against the LEF by ``scripts/check_macro_pins.py``.
+
+Symbol buffer word
+~~~~~~~~~~~~~~~~~~
+
+Word *w* (0 to 8,191) holds symbols 4\ *w* to 4\ *w* + 3 and lies in bank
+*w* mod 4 at address *w* / 4.
+
+=======  ============================================================
+Bits     Content
+=======  ============================================================
+8:0      symbol 4\ *w*
+17:9     symbol 4\ *w* + 1
+26:18    symbol 4\ *w* + 2
+35:27    symbol 4\ *w* + 3
+38:36    selector of the group whose first symbol lies in this word
+=======  ============================================================
+
+Groups are 50 symbols long, so no word holds the start of two groups. The
+selector field is written by the count path of each pass. The last group's
+selector is held in a register, because that group can hold EOB alone (when
+*S* is a multiple of 50) and then has no stored word.
+
+Count layout
+~~~~~~~~~~~~
+
+Seven count slots are kept: slots 0 to 5 for the tables and slot 6 for the
+histogram. The count of symbol *v* (2 to 257) in slot *t* is in word
+*W* = 64\ *t* + (*v* - 2) / 4, macro *W* / 128, address *W* mod 128, lane
+(*v* - 2) mod 4 (bits 16 x lane + 15 to 16 x lane). The bit mask writes one lane.
+Slots 0 and 1 are in macro 0, 2 and 3 in macro 1, 4 and 5 in macro 2, and the
+histogram alone in macro 3, so the builder can read one table while another
+macro is written. RUNA and RUNB counts of every slot are flip-flops. A count
+never exceeds 32,769, so 16 bits suffice.
+
+Lengths and codes
+~~~~~~~~~~~~~~~~~
+
+Address *v* - 2 of the lengths macro holds the six 5-bit lengths of symbol *v*
+(table *t* in bits 5\ *t* + 4 to 5\ *t*), so the selector reads all six costs
+of a symbol in one access. Address *v* - 2 of the codes macro holds the six
+17-bit codes of symbol *v* (table *t* in bits 17\ *t* + 16 to 17\ *t*, right
+aligned). Lengths and codes of RUNA and RUNB are flip-flops.
+
+Cycle budget
+------------
+
+==========================  ==========================  ==============================================
+Phase                       Cycles for *n* bytes         Notes
+==========================  ==========================  ==============================================
+move-to-front, zero-run     *n*                         one byte per cycle, histogram counted on the way
+initial tables              at most 600                 partition of the histogram
+four selection passes       4\ *n* + at most 500        one symbol per cycle, counts per table
+four rebuilds               at most 4 x 8,800           six tables of 258 leaves each
+codes and emission          *n* + at most 3,700         canonical codes, header, selectors, lengths, data
+==========================  ==========================  ==============================================
+
+A block therefore takes at most 6\ *n* + 40,000 cycles of engine time, or
+236,608 cycles for 32,768 bytes. Four engines sustain
+4 x 32,768 B x 1.4 GHz / 236,608 = 0.776 GB/s. The input stream is busy for
+*n* cycles of each block, so four engines occupy it for 4\ *n* of every
+6\ *n* + 40,000 cycles.
+
+Emission of a block of *S* symbols sends *G* selectors (656 at most), 1,548
+lengths at one a cycle and *S* + 1 codes at one a cycle, so its overhead is
+about 2,300 cycles, inside the 3,700 allowed.
+
+To keep the emission phases of equal blocks from overlapping, the dispatcher
+starts a block no sooner than the previous block's *n* plus 3,700 cycles after
+the previous start. Four such starts at 32 KiB take 4 x 36,468 = 145,872
+cycles, less than one block time, so the sustained rate is unchanged. A block
+that waits for an earlier block's packet is not counted in the engine time.
+
+Clocks and resets
+-----------------
+
+=============  =========  ================================================
+Clock          Period     Contents
+=============  =========  ================================================
+``core_clk``   714 ps     input, dispatcher, engines, arbiter, FIFO write side
+``out_clk``    1.000 ns   FIFO read side, output stream
+=============  =========  ================================================
+
+The clocks are asynchronous. ``core_clk`` is half the chip's DDR5-5600 data
+clock and is shared with the front end, so the input needs no crossing.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in each clock. Logic behind the synchronizers uses synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous reset. Every clock
+gate's enable is forced on while its domain is in reset, so that gated flops
+see the reset. ``s_axis_tready`` is ANDed with the core domain's synchronizer
+output for ``core_rst_n``, and ``m_axis_tvalid`` with the output domain's for
+``out_rst_n``, which both assert asynchronously, so no port accepts a transfer
+in the cycle where its own reset arrives. ``core_rst_n`` reaches the output
+domain only through a plain two-flop synchronizer, so the output stream never
+changes between ``out_clk`` edges because of it.
+
+Modes
+~~~~~
+
+=========  =====================================================
+Mode       Settings
+=========  =====================================================
+``func``   ``scan_en`` = 0, clocks as above
+``shift``  ``scan_en`` = 1, both clocks at 100 MHz
+=========  =====================================================
+
+Full scan uses 16 chains whose lengths are within 5% of each other. The
+synchronizer flip-flops are not scanned. Every engine has clock gates with
+their test enable on ``scan_en``.
+
+Timing
+------
+
+The slow corner is SS (0.63 V, 100 C) with 5% on-chip variation. Setup
+uncertainty is 20 ps on ``core_clk`` and 30 ps on ``out_clk``, and hold
+uncertainty is 8 ps.
+
+The move-to-front recurrence is the critical loop. Comparing the byte with
+all 256 entries, the 256-bit prefix that sets the shift range and the shift
+multiplexer were estimated at about 575 ps of LVT logic at SS, which leaves
+too little of the 714 ps for setup, uncertainty, variation and skew. The unit
+therefore compares the next byte with the list before the current update, and
+corrects that match vector by the current move: entries above the current rank
+keep their position, entries below it move down by one, and a byte equal to
+the current one has rank 0. The comparators leave the loop, which keeps only
+the prefix OR and the multiplexers. The byte register is replicated so that no
+copy drives more than 32 comparators.
