@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+import argparse
+import bz2
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', 'model'))
+
+from bse_model import split_word, trace_block, word  # noqa: E402
+from front_end import block_crc, bwt, front_end, inverse_bwt, stream, undo_rle1  # noqa: E402
+from packets import PacketModel, block_beats, config_beat, header_word  # noqa: E402
+from sources import limit_source, random_bytes, text_bytes  # noqa: E402
+
+SENTINEL = 1 << 67
+TLAST = 1 << 64
+
+
+class Case:
+    def __init__(self, name, engines=4):
+        self.name = name
+        self.engines = engines
+        self.beats = []
+        self.decodable = []
+        self.tag = 0
+
+    def next_tag(self, tag):
+        if tag is None:
+            tag = self.tag
+            self.tag = (self.tag + 1) & 3
+        return tag
+
+    def source(self, data, tag=None, blocks=1):
+        coded = front_end(data)
+        if blocks is not None and len(coded) != blocks:
+            raise ValueError('%s: source gave %d blocks' % (self.name, len(coded)))
+        for block in coded:
+            self.beats += block_beats(block.data, block.origin, block.crc, self.next_tag(tag))
+            self.decodable.append((block.data, block.origin, block.crc, block.source))
+        return coded
+
+    def raw(self, data, origin=0, tag=None):
+        # a block given after the front end, decodable when it is a true transform
+        plain = inverse_bwt(data, origin)
+        if bwt(plain) != (bytes(data), origin):
+            raise ValueError('%s: raw block is not a transform' % self.name)
+        source = undo_rle1(plain)
+        crc = block_crc(source)
+        self.beats += block_beats(data, origin, crc, self.next_tag(tag))
+        self.decodable.append((bytes(data), origin, crc, source))
+
+    def config(self, enables, stream_id, extra=0, tlast=1):
+        self.beats.append(config_beat(enables, stream_id, tlast) | extra)
+
+    def write(self, directory):
+        model = PacketModel(self.engines)
+        for beat in self.beats:
+            model.push(beat)
+        self.words = model.words
+        self.blocks = model.blocks
+        for data, origin, crc, source in self.decodable:
+            bits = trace_block(data, origin, crc)['bits']
+            try:
+                decoded = bz2.decompress(stream([bits], [crc]))
+            except OSError as error:
+                decoded = error
+            if decoded != source:
+                raise AssertionError('%s: a block does not decode (%s)' % (self.name, decoded if isinstance(decoded, OSError) else 'wrong data'))
+        for suffix, lines in (('in', self.beats), ('out', self.words)):
+            with open(os.path.join(directory, '%s.%s.hex' % (self.name, suffix)), 'w') as handle:
+                for value in list(lines) + [SENTINEL]:
+                    handle.write('%017x\n' % value)
+
+
+def edges():
+    case = Case('edges')
+    for data in (b'A', b'\x00', b'\xff', b'ab', b'\x00\x00', b'zz', b'kkk'):
+        case.source(data)
+    case.raw(b'\x77' * 8)
+    case.raw(b'\x00' * 255)
+    case.raw(b'\x41' * 300)
+    for count in (49, 50, 51, 99, 100, 101):
+        block = case.source(bytes(range(1, count + 1)))[0]
+        stored = trace_block(block.data, block.origin)['S']
+        if stored != count:
+            raise AssertionError('edges: %d stored symbols, wanted %d' % (stored, count))
+    return case
+
+
+def order():
+    case = Case('order')
+    case.source(limit_source(), tag=0)
+    for data, tag in zip((b'a', b'b', b'c', b'\x00', b'\xff', b'z'), (1, 2, 3, 0, 1, 2)):
+        case.source(data, tag=tag)
+    return case
+
+
+def configuration():
+    case = Case('config')
+    case.source(text_bytes(40, 301))
+    case.config(0b0011, 5)
+    case.source(text_bytes(90, 302))
+    case.config(0b0000, 9)
+    case.source(text_bytes(17, 303))
+    case.config(0b0000, 12, extra=0xF0)
+    case.config(0b0001, 63)
+    case.source(text_bytes(120, 304))
+    case.source(random_bytes(64, 305))
+    case.config(0b1111, 33, extra=0xFFFF_0000_0000_C030)
+    case.source(text_bytes(33, 306))
+    case.config(0b0110, 17, tlast=0)
+    case.source(random_bytes(9, 307))
+    case.config(0b0010, 20)
+    case.config(0b0101, 21)
+    case.source(text_bytes(200, 308))
+    return case
+
+
+def configuration_two():
+    case = Case('config_two', engines=2)
+    case.source(text_bytes(30, 311))
+    case.config(0b1100, 3)
+    case.source(text_bytes(60, 312))
+    case.config(0b0110, 4)
+    case.source(text_bytes(25, 313))
+    case.config(0b1000, 5)
+    case.source(random_bytes(12, 314))
+    return case
+
+
+def errors():
+    case = Case('errors')
+
+    # tlast early: 100 bytes announced, 40 sent
+    data = text_bytes(100, 401)
+    beats = block_beats(data, 7, 0x0BAD0001, 1)[:6]
+    case.beats += beats[:-1] + [beats[-1] | TLAST]
+
+    # tlast early on the first data beat of a 13-byte block
+    beats = block_beats(random_bytes(13, 402), 3, 0x0BAD0002, 2)[:2]
+    case.beats += [beats[0], beats[1] | TLAST]
+
+    # tlast on the header beat
+    case.beats.append(word(header_word(20, 0, 0x0BAD0003, 3), tlast=1))
+
+    # no tlast on the last beat, two more beats up to the next tlast
+    beats = block_beats(text_bytes(20, 404), 2, 0x0BAD0004, 0)
+    case.beats += beats[:-1] + [beats[-1] & ~TLAST, word(0x1111), word(0x2222, tlast=1)]
+    case.source(text_bytes(50, 405), tag=1)
+
+    # no tlast on the last beat of a 16-byte block, one more beat
+    beats = block_beats(random_bytes(16, 406), 15, 0x0BAD0006, 2)
+    case.beats += beats[:-1] + [beats[-1] & ~TLAST, word(0x3333, tlast=1)]
+
+    # origin out of range
+    case.beats += block_beats(text_bytes(50, 407), 50, 0x0BAD0007, 3)
+    case.beats += block_beats(random_bytes(10, 408), 0x7FFF, 0x0BAD0008, 0)
+
+    # origin out of range and tlast early
+    beats = block_beats(text_bytes(30, 409), 31, 0x0BAD0009, 1)[:3]
+    case.beats += beats[:-1] + [beats[-1] | TLAST]
+
+    case.source(text_bytes(64, 410), tag=2)
+    return case
+
+
+def workload():
+    case = Case('workload')
+    text = front_end(text_bytes(4 * 32768 + 1000, 501))[:4]
+    noise = front_end(random_bytes(4 * 32768, 502))
+    for pair in zip(noise, text):
+        for block in pair:
+            if len(block.data) != 32768:
+                raise AssertionError('workload: block of %d bytes' % len(block.data))
+            case.beats += block_beats(block.data, block.origin, block.crc, case.next_tag(None))
+            case.decodable.append((block.data, block.origin, block.crc, block.source))
+    return case
+
+
+def small():
+    case = Case('small')
+    case.source(text_bytes(300, 601))
+    case.source(random_bytes(57, 602))
+    case.source(b'a' * 40 + b'b' * 3)
+    case.config(0b0101, 44)
+    case.source(text_bytes(8, 603))
+    case.source(random_bytes(200, 604))
+    case.source(text_bytes(129, 605))
+    case.source(bytes(range(256)) * 2)
+    case.config(0b1111, 0)
+    case.source(text_bytes(1, 606))
+    case.source(b'\x00\x01' * 60)
+    return case
+
+
+CASES = {
+    'edges': edges,
+    'order': order,
+    'config': configuration,
+    'config_two': configuration_two,
+    'errors': errors,
+    'workload': workload,
+    'small': small,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description='write the vector files')
+    parser.add_argument('names', nargs='*', default=list(CASES))
+    parser.add_argument('--out', default=os.path.join(HERE, 'cases'))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    print('%-12s %7s %7s %7s %7s %9s' % ('case', 'beats', 'words', 'blocks', 'cfgerr', 'bytes'))
+    for name in args.names:
+        case = CASES[name]()
+        case.write(args.out)
+        blocks = [b for b in case.blocks if b is not None]
+        errors = len(case.blocks) - len(blocks)
+        total = sum(b['length'] for b in blocks)
+        statuses = sum(1 for w in case.words if split_word(w)[0])
+        assert statuses == len(case.blocks)
+        print('%-12s %7d %7d %7d %7d %9d' % (name, len(case.beats), len(case.words), len(blocks), errors, total))
+
+
+if __name__ == '__main__':
+    main()
