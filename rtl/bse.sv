@@ -1,5 +1,5 @@
 module bse #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

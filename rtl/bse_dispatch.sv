@@ -85,6 +85,8 @@ module bse_dispatch #(
   logic               byte_take;
   logic               block_end;
   logic               load_beat;
+  logic               expect_header;
+  logic               start_possible;
 
   logic [8:0]         order_entry [8];
   logic [2:0]         order_head;
@@ -94,8 +96,20 @@ module bse_dispatch #(
   logic               order_push;
 
   // input register slice
-  assign s_axis_tready = slice_ready && port_rst_n;
+  // the first beat of a packet is taken only when a block could start from it at once, so that
+  // a block's wait for an engine or for pacing is spent before its header is accepted
+  assign start_possible = state == DISPATCH_IDLE && !slice_valid && !skid_valid && pace_count == 16'd0
+                          && candidates != '0 && !order_full;
+  assign s_axis_tready  = slice_ready && port_rst_n && (!expect_header || start_possible);
   assign input_accept  = s_axis_tvalid && s_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_header <= 1'b1;
+    end else if (input_accept) begin
+      expect_header <= s_axis_tlast || s_axis_tuser;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
