@@ -11,11 +11,14 @@ module bse_tb;
   localparam int DRAIN_CYCLES = 300;
   localparam logic [67:0] END_MARK = {4'h8, 64'h0};
   localparam logic [63:0] ABORT_WORD = 64'h8000_0000_0000_0000;
-  // the bench keeps the default of four engines, so every enable bit is built
-  localparam logic [3:0] BUILT_ENGINES = 4'hf;
+  // the design's default builds engines 0 and 1
+  localparam logic [3:0] BUILT_ENGINES = 4'h3;
   localparam logic [5:0] FRESH_STREAM = 6'h2a;
   localparam logic [67:0] FRESH_CONFIG = {2'b00, 1'b1, 1'b1, 50'b0, FRESH_STREAM, 4'b0, BUILT_ENGINES};
   localparam real OUT_PERIOD = 1.0;
+  // inputs change a little after each edge and outputs are sampled half a cycle before it, so that
+  // no result depends on the order in which a simulator runs processes woken by the same edge
+  localparam real DRIVE_DELAY = 0.05;
   localparam real OUT_PHASE = 0.3137;
   localparam real EDGE_MARGIN = 0.002;
 
@@ -507,6 +510,14 @@ module bse_tb;
     s_axis_tvalid = 1'b0;
   endtask
 
+  // ready is sampled half a cycle before the edge, because it is combinational from the design's
+  // flops and a simulator may already show its new value to a process woken by the same edge
+  logic s_axis_tready_sampled = 1'b0;
+
+  always @(negedge core_clk) begin
+    s_axis_tready_sampled = s_axis_tready;
+  end
+
   always @(posedge core_clk) begin : driver
     logic [67:0] beat;
     bit accepted;
@@ -526,7 +537,7 @@ module bse_tb;
                        core_cycle, next_beat, input_count, next_packet, expected_total()));
     end
     if (core_rst_n === 1'b1 && drive_on) begin
-      accepted = s_axis_tvalid && s_axis_tready;
+      accepted = s_axis_tvalid && s_axis_tready_sampled;
       if (accepted)
         accept_beat();
       if (!s_axis_tvalid || accepted) begin
@@ -538,21 +549,29 @@ module bse_tb;
         end
         if (beat_waiting() && !chance(input_random, gap_percent)) begin
           take_beat(beat);
-          s_axis_tvalid <= 1'b1;
-          {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= beat[65:0];
+          s_axis_tvalid <= #(DRIVE_DELAY) 1'b1;
+          {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= #(DRIVE_DELAY) beat[65:0];
         end else begin
-          s_axis_tvalid <= 1'b0;
+          s_axis_tvalid <= #(DRIVE_DELAY) 1'b0;
         end
       end
     end
   end
 
   // output receiver
+  logic        m_axis_tvalid_sampled = 1'b0;
+  logic [67:0] m_axis_word_sampled = '0;
+
+  always @(negedge out_clk) begin
+    m_axis_tvalid_sampled = m_axis_tvalid;
+    m_axis_word_sampled = {2'b00, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+  end
+
   always @(posedge out_clk) begin : receiver
     logic [67:0] word;
     out_cycle = out_cycle + 1;
     if (checks_on) begin
-      word = {2'b00, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+      word = m_axis_word_sampled;
       if (out_rst_n !== 1'b1) begin
         if (m_axis_tvalid !== 1'b0)
           fail("m_axis_tvalid is not low while out_rst_n is low");
@@ -561,21 +580,21 @@ module bse_tb;
         if ($isunknown(m_axis_tvalid))
           fail("m_axis_tvalid is unknown after reset");
         if (held_valid) begin
-          if (m_axis_tvalid !== 1'b1)
+          if (m_axis_tvalid_sampled !== 1'b1)
             fail($sformatf("m_axis_tvalid fell before its beat %017h was accepted", held_word));
           if (word !== held_word)
             fail($sformatf("m_axis beat changed from %017h to %017h while tready was low", held_word, word));
         end
-        if (m_axis_tvalid && m_axis_tready)
+        if (m_axis_tvalid_sampled && m_axis_tready)
           take_word(word);
-        held_valid = m_axis_tvalid && !m_axis_tready;
+        held_valid = m_axis_tvalid_sampled && !m_axis_tready;
         held_word = word;
       end
       if (ready_hold > 0) begin
-        m_axis_tready <= 1'b0;
+        m_axis_tready <= #(DRIVE_DELAY) 1'b0;
         ready_hold--;
       end else begin
-        m_axis_tready <= !chance(output_random, stall_percent);
+        m_axis_tready <= #(DRIVE_DELAY) !chance(output_random, stall_percent);
       end
     end
   end
