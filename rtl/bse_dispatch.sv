@@ -87,6 +87,8 @@ module bse_dispatch #(
   logic               load_beat;
   logic               expect_header;
   logic               start_possible;
+  logic               start_possible_q;
+  logic               config_offered;
 
   logic [8:0]         order_entry [8];
   logic [2:0]         order_head;
@@ -100,7 +102,7 @@ module bse_dispatch #(
   // a block's wait for an engine or for pacing is spent before its header is accepted
   assign start_possible = state == DISPATCH_IDLE && !slice_valid && !skid_valid && pace_count == 16'd0
                           && candidates != '0 && !order_full;
-  assign s_axis_tready  = slice_ready && port_rst_n && (!expect_header || start_possible);
+  assign s_axis_tready  = slice_ready && port_rst_n && (!expect_header || start_possible_q || config_offered);
   assign input_accept  = s_axis_tvalid && s_axis_tready;
 
   always_ff @(posedge clk) begin
@@ -108,6 +110,25 @@ module bse_dispatch #(
       expect_header <= 1'b1;
     end else if (input_accept) begin
       expect_header <= s_axis_tlast || s_axis_tuser;
+    end
+  end
+
+  // registered, because the engines' state is far from the port and the output budget is 285 ps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_possible_q <= 1'b0;
+    end else begin
+      start_possible_q <= start_possible && !(input_accept && expect_header);
+    end
+  end
+
+  // a beat that was offered and not taken must be offered again unchanged, so a configuration
+  // seen waiting last cycle can be taken now without waiting for an engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_offered <= 1'b0;
+    end else begin
+      config_offered <= s_axis_tvalid && s_axis_tuser && !input_accept;
     end
   end
 

@@ -629,8 +629,10 @@ module top_tb;
       fail($sformatf("%0d start gaps recorded", start_gap.size()));
     end
     for (int i = 0; i < start_gap.size() && i < 5; i++) begin
-      if (start_gap[i] != longint'(lengths[i] + 3700)) begin
-        fail($sformatf("start gap %0d is %0d cycles, expected %0d", i, start_gap[i], lengths[i] + 3700));
+      // the next block starts two cycles after pacing allows it: the decision to take its header is
+      // registered, and the header then passes the input slice
+      if (start_gap[i] != longint'(lengths[i] + 3702)) begin
+        fail($sformatf("start gap %0d is %0d cycles, expected %0d", i, start_gap[i], lengths[i] + 3702));
       end
     end
   endtask
