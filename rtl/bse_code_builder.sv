@@ -975,7 +975,7 @@ module bse_code_builder (
         cnt_wen[m] = 1'b1;
         cnt_waddr[m] = {prep_table[0], scatter_index[7:2]};
         cnt_wdata[m] = {4{7'd0, scatter_position}};
-        cnt_wmask[m][16 * scatter_index[1:0] +: 16] = 16'hffff;
+        cnt_wmask[m] = 64'hffff << (16 * scatter_index[1:0]);
       end
       if (fill_read && (fill_macro == 2'(m))) begin
         cnt_ren[m] = 1'b1;
@@ -985,7 +985,7 @@ module bse_code_builder (
         cnt_wen[m] = 1'b1;
         cnt_waddr[m] = {level_table[0], fill_stage2_index[7:2]};
         cnt_wdata[m] = {4{11'd0, fill_length}};
-        cnt_wmask[m][16 * fill_stage2_index[1:0] +: 16] = 16'hffff;
+        cnt_wmask[m] = 64'hffff << (16 * fill_stage2_index[1:0]);
       end
       if (sweep_read) begin
         cnt_ren[m] = 1'b1;
@@ -1003,7 +1003,7 @@ module bse_code_builder (
       cnt_wen[3] = 1'b1;
       cnt_waddr[3] = {1'b1, spill_write[7:2]};
       cnt_wdata[3] = {4{node_sum}};
-      cnt_wmask[3][16 * spill_write[1:0] +: 16] = 16'hffff;
+      cnt_wmask[3] = 64'hffff << (16 * spill_write[1:0]);
     end
   end
 
