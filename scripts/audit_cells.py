@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Audit a gate-level netlist against the restricted cell library.
+
+Fails on any instance of a removed cell, on any standard cell that the
+restricted library does not hold, and when SLVT cells exceed the given share
+of the standard-cell instances. Macros (modules and cells that are not
+ASAP7 standard cells) and physical-only cells (tap, fill, decap) are not
+counted in the share.
+"""
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
+            "supply0", "supply1", "tri", "wand", "wor", "parameter", "localparam", "defparam"}
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    return re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+
+
+def instances(text):
+    """Count instances by master name; modules defined in the file are returned apart."""
+    text = strip_comments(text)
+    modules = set(re.findall(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)", text))
+    counts = Counter()
+    statement = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*)\s*(?:#\s*\(.*?\)\s*)?(\\\S+\s|[A-Za-z_][\w$]*(?:\s*\[[^\]]*\])?)\s*\(", re.S)
+    for chunk in text.split(";"):
+        match = statement.match(chunk)
+        if not match:
+            continue
+        master = match.group(1)
+        if master in KEYWORDS:
+            continue
+        counts[master] += 1
+    return counts, modules
+
+
+def components(text):
+    """Count placed instances of a DEF by master name."""
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise SystemExit("no COMPONENTS section")
+    counts = Counter(match.group(1) for match in re.finditer(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M))
+    return counts, set()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist", help="Verilog netlist, or a DEF")
+    parser.add_argument("--lib", default="build/lib", help="folder of make_library.py's lists")
+    parser.add_argument("--max-slvt-pct", type=float, default=28.0)
+    args = parser.parse_args()
+
+    lib = Path(args.lib)
+    removed = {line.split("\t")[0] for line in (lib / "removed_cells.txt").read_text().splitlines() if line}
+    kept = {line.strip() for line in (lib / "kept_cells.txt").read_text().splitlines() if line.strip()}
+
+    text = Path(args.netlist).read_text()
+    counts, modules = components(text) if args.netlist.endswith(".def") else instances(text)
+    failures = []
+    standard = Counter()
+    macros = Counter()
+    physical = 0
+    for master, count in counts.items():
+        if master in modules:
+            continue
+        if master in removed:
+            failures.append(f"removed cell {master}: {count} instances")
+        flavour = STANDARD_CELL.search(master)
+        if not flavour:
+            macros[master] += count
+            continue
+        if master not in kept and master not in removed:
+            failures.append(f"cell outside the restricted library {master}: {count} instances")
+        if PHYSICAL.match(master):
+            physical += count
+            continue
+        standard[flavour.group(1)] += count
+
+    total = sum(standard.values())
+    slvt_pct = 100.0 * standard["SL"] / total if total else 0.0
+    print(f"netlist:           {args.netlist}")
+    print(f"standard cells:    {total} (RVT {standard['R']}, LVT {standard['L']}, SLVT {standard['SL']})")
+    print(f"SLVT share:        {slvt_pct:.2f}% (limit {args.max_slvt_pct:.2f}%)")
+    print(f"physical only:     {physical} (not counted)")
+    print(f"macros:            {sum(macros.values())} (" + ", ".join(f"{name} {count}" for name, count in sorted(macros.items())) + ")")
+    if slvt_pct > args.max_slvt_pct:
+        failures.append(f"SLVT share {slvt_pct:.2f}% above {args.max_slvt_pct:.2f}%")
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    print("audit " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
