@@ -1,0 +1,90 @@
+BUILD := build/bse
+REAL_BUILD := $(abspath $(shell readlink -f build))/bse
+LIB_DIR := build/lib
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+MACROS := fakeram7_2048x39 fakeregfile_128x64 fakeram7_256x32 fakeram_256x128 fakeram_256x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/func.sdc
+FLOW_SETUP := flow/setup.tcl flow/scan_insert.tcl
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+export FLOW_HOME
+export BSE_TOP := bse
+export BSE_ENGINES := 2
+export BSE_RTL := $(RTL)
+export BSE_LIB_DIR := $(LIB_DIR)
+export BSE_MACRO_LIBS := $(MACRO_LIBS)
+export BSE_SDC := $(SDC)
+export BSE_OUT := $(BUILD)
+export BSE_BUILD := $(BUILD)
+export BSE_NETLIST := $(BUILD)/synth.v
+export BSE_THREADS := $(THREADS)
+
+.PHONY: all lib synth floorplan place cts route gds early check-floorplan audit eqcheck clean FORCE
+all: place
+
+# each stage reruns only when the content of its inputs changes: a stage's .hash file holds the
+# checksums of its inputs and is rewritten only when they differ
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+lib: $(LIB_DIR)/removed_cells.txt
+$(BUILD)/lib.hash: scripts/make_library.py FORCE
+	$(content_hash)
+$(LIB_DIR)/removed_cells.txt: $(BUILD)/lib.hash
+	python3 scripts/make_library.py --out $(LIB_DIR)
+
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.hash: $(RTL) $(SDC) $(SYNTH_TOOL_FILES) $(LIB_DIR)/removed_cells.txt FORCE
+	$(content_hash)
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	/usr/bin/time -f 'synthesis: %e s' $(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
+	@tail -1 $(BUILD)/synth.log
+	python3 scripts/audit_cells.py $@ --lib $(LIB_DIR) | tee $(BUILD)/synth_audit.txt
+
+floorplan: $(BUILD)/floorplan.def
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v $(FLOW_SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl FORCE
+	$(content_hash)
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.hash
+	/usr/bin/time -f 'floorplan: %e s' $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
+	@grep -E '^(outline|utilization|scan):' $(BUILD)/floorplan.log; tail -1 $(BUILD)/floorplan.log
+
+place: $(BUILD)/placed.png
+$(BUILD)/place.hash: $(BUILD)/floorplan.def $(FLOW_SETUP) flow/place.tcl FORCE
+	$(content_hash)
+$(BUILD)/placed.def: $(BUILD)/place.hash
+	/usr/bin/time -f 'placement: %e s' $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
+	@grep -E '^(scan:|wns|tns|worst|Design area)|Final overflow' $(BUILD)/place.log; tail -1 $(BUILD)/place.log
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BSE_PICTURE_DEF=$< BSE_PICTURE=$(REAL_BUILD)/placed.png \
+	    openroad -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@test -s $@ || (tail -5 $(BUILD)/picture.log; exit 1)
+
+cts route gds:
+	@echo "the $@ stage is not written yet"; exit 1
+
+early: $(BUILD)/placed.def
+	signoff run signoff/bse.toml --early $<
+
+check-floorplan: $(BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $< --setup flow/setup.tcl --log $(BUILD)/floorplan.log
+
+audit: $(BUILD)/placed.def
+	python3 scripts/audit_cells.py $(BUILD)/synth.v --lib $(LIB_DIR)
+	python3 scripts/audit_cells.py $< --lib $(LIB_DIR)
+
+eqcheck: $(BUILD)/eq/pass
+
+clean:
+	rm -rf $(BUILD) $(LIB_DIR)
+
+FORCE:
