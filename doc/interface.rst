@@ -164,6 +164,9 @@ several engines idle                  the lowest-numbered idle enabled engine ta
 output order                          packets leave in the order their headers (and rejected
                                       configurations) were accepted, never interleaved
 a short block behind a long one       its packet waits for the long block's packet
+header with no engine free            the header beat is not accepted until an enabled engine is
+                                      idle and pacing allows the start, a configuration beat in its
+                                      place is accepted at once
 block starts                          a block starts no sooner than the previous block's *n* plus
                                       3,700 ``core_clk`` cycles after the previous start
 configuration against blocks          it applies from the next header on, blocks already

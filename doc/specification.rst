@@ -24,6 +24,12 @@ output FIFO                ``bse_async_fifo``        16 words of 66 bits in flip
 reset synchronizers        ``bse_reset_sync``        each reset into each clock
 =========================  ========================  =====================================================
 
+``ENGINES`` is 2. Synthesis of the full design with four engines gave
+192,852 cells, about 47,000 an engine, so two engines come nearest the
+planned 88,000 cells and stay within what sign-off can run on one level. Two
+engines halve the sustained rate to 0.39 GB/s on 32 KiB blocks and leave 22
+macros in the layout.
+
 Each engine contains these units.
 
 =========================  ========================  =====================================================
@@ -118,8 +124,8 @@ A table is built from the counts *C* of its 258 symbols.
    does not increase with node number, and a walk from the root (node 256)
    down to node 0 visits the levels in turn. Leaves at depth 17 or more are
    counted at 17.
-#. If the Kraft sum then exceeds 1, one leaf at a time is moved from the
-   deepest level above 17 that has one down by a level, until the sum is at
+#. If the Kraft sum then exceeds 1, one leaf at a time is moved one level
+   down from the deepest level shallower than 17 that holds a leaf, until the sum is at
    most 1. A table whose tree is no deeper than 17 is left as built.
 #. Lengths are handed out along the sorted order, the longest to the lightest
    symbols.
@@ -134,6 +140,37 @@ Canonical codes
 Codes are assigned as bzip2 assigns them: by length from 1 to 17, and within
 a length by symbol number, each code one more than the previous and shifted
 left by one when the length grows.
+
+Builder schedule
+~~~~~~~~~~~~~~~~
+
+The builder works on three tables at once, each step on a memory that no other
+step uses at that time.
+
+==========================  ===========  ========================================================
+Step (one table)            Cycles       Work
+==========================  ===========  ========================================================
+key histogram               264          one symbol a cycle into 59 bucket counters in flip-flops,
+                                         which end up holding each bucket's first position
+scatter                     264          each symbol's weight to its sorted position in the
+                                         workspace, and the position over its count lane
+merge                       519          two cycles a node, leaves streamed from the workspace,
+                                         new nodes in an 8-entry queue that overflows into
+                                         addresses 64 to 127 of the histogram macro
+levels, limit, fill         84 + 275     leaf counts per level, the limit loop one step a cycle,
+                                         the length thresholds, then each lane rewritten from
+                                         position to length
+final sweep                 263          the 256 lengths words written, slots 0 to 5 cleared
+==========================  ===========  ========================================================
+
+The histogram of a table runs during the merge of the one before, and its
+levels, limit and fill during the next table's scatter and merge, so a table
+costs about 785 cycles. A rebuild of six tables took 5,597 to 5,653 cycles
+over 1,209 unit-test cases, and at most 5,864 cycles with the limit loop at its
+ceiling of 257 steps, against the budget of 8,800. The canonical codes take
+262 cycles, one sweep over the 256 lengths words that serves all six tables.
+The 5,864-cycle bound assumes that the merge never waits for a node after its
+first five cycles, which was measured in every test and is not proved.
 
 Emission
 ~~~~~~~~
@@ -226,8 +263,9 @@ codes and emission          *n* + at most 3,700         canonical codes, header,
 ==========================  ==========================  ==============================================
 
 A block therefore takes at most 6\ *n* + 40,000 cycles of engine time, or
-236,608 cycles for 32,768 bytes. Four engines sustain
-4 x 32,768 B x 1.4 GHz / 236,608 = 0.776 GB/s. The input stream is busy for
+236,608 cycles for 32,768 bytes. Four engines would sustain
+4 x 32,768 B x 1.4 GHz / 236,608 = 0.776 GB/s, and the two that are built
+sustain 0.388 GB/s. The input stream is busy for
 *n* cycles of each block, so four engines occupy it for 4\ *n* of every
 6\ *n* + 40,000 cycles.
 
@@ -237,7 +275,11 @@ about 2,300 cycles, inside the 3,700 allowed.
 
 To keep the emission phases of equal blocks from overlapping, the dispatcher
 starts a block no sooner than the previous block's *n* plus 3,700 cycles after
-the previous start. Four such starts at 32 KiB take 4 x 36,468 = 145,872
+the previous start. The first beat of a packet is accepted only when a block
+could start from it at once (an enabled engine idle, pacing elapsed, room in
+the order queue), so a block's wait for an engine is spent before its header
+is accepted. A configuration beat offered at that point is taken without
+waiting for an engine. Four such starts at 32 KiB take 4 x 36,468 = 145,872
 cycles, less than one block time, so the sustained rate is unchanged. A block
 that waits for an earlier block's packet is not counted in the engine time.
 
