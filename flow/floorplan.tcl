@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
     dict lappend macros $engine [list [$master getName] $name $inst]
 }
 set engines [lsort -integer [dict keys $macros]]
-if {[llength $engines] != 4} {
-    error "expected macros of four engines, found engines $engines"
+set engine_count [llength $engines]
+if {$engine_count < 2 || $engine_count > 4} {
+    error "expected macros of two to four engines, found engines $engines"
 }
 
 # outline
@@ -69,7 +70,7 @@ set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
-set column_width [expr {($core_right - $core_left) / 4}]
+set column_width [expr {($core_right - $core_left) / $engine_count}]
 
 proc macro_size {master} {
     set found [[ord::get_db] findMaster $master]
@@ -112,27 +113,48 @@ foreach engine $engines {
         error "engine $engine has [llength $banks] symbol buffer banks"
     }
     set x [expr {$core_left + $engine * $column_width + ($column_width - $band_width) / 2}]
+    if {$column_width - $band_width >= $beside_width + 2 * $column_margin} {
+        set x [expr {$core_left + $engine * $column_width + $column_margin}]
+    }
     foreach {west east} $banks {
         place [lindex $west 2] $x $band_bottom R180
         place [lindex $east 2] [expr {$x + $bank_width + $symbol_channel}] $band_bottom MX
         set x [expr {$x + $pair_step}]
     }
 }
-odb::dbBlockage_create $block [$core xMin] [expr {round(($band_bottom - $macro_halo) * $dbu)}] [$core xMax] [$core yMax]
-
-# rows under the band would only take taps
-foreach row [$block getRows] {
-    if {[microns [[$row getBBox] yMax]] > $band_bottom - $macro_halo} {
-        odb::dbRow_destroy $row
-    }
-}
 
 # engine memories
+# below the band when the core is tall enough to keep a logic strip under them, else beside the band
+lassign [macro_size fakeram_256x128] tallest_width tallest_height
+set strip_left [expr {$band_bottom - $band_gap - 2 * $macro_halo - $tallest_height - $core_bottom}]
+set memories_beside [expr {$strip_left < $logic_strip}]
+
+if {!$memories_beside} {
+    odb::dbBlockage_create $block [$core xMin] [expr {round(($band_bottom - $macro_halo) * $dbu)}] [$core xMax] [$core yMax]
+
+    # rows under the band would only take taps
+    foreach row [$block getRows] {
+        if {[microns [[$row getBBox] yMax]] > $band_bottom - $macro_halo} {
+            odb::dbRow_destroy $row
+        }
+    }
+} else {
+    # routing-only channels between facing banks
+    foreach engine $engines {
+        set x [expr {$core_left + $engine * $column_width + $column_margin}]
+        for {set pair 0} {$pair < 2} {incr pair} {
+            set channel_left [expr {$x + $bank_width}]
+            odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] [expr {round(($band_bottom - $macro_halo) * $dbu)}] \
+                [expr {round(($channel_left + $symbol_channel) * $dbu)}] [$core yMax]
+            set x [expr {$x + $pair_step}]
+        }
+    }
+}
 # facing pairs below the band, with each channel open to the engine logic around it; the
 # channels are narrower than the shortest row piece that tapcell keeps, so they hold no cells
 set small_order {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_128x64 fakeregfile_128x64 fakeregfile_128x64 fakeram7_256x32}
 set small_top [expr {$band_bottom - $band_gap - $macro_halo}]
-foreach engine $engines {
+foreach engine [expr {$memories_beside ? {} : $engines}] {
     set members [dict get $macros $engine]
     set row {}
     foreach master [lsort -unique $small_order] {
@@ -173,10 +195,42 @@ foreach engine $engines {
     place [lindex $single 2] $x [snap_down [expr {$small_top - $height}] $row_height] MX
 }
 
+# beside the band: codes and workspace facing the four count memories across a channel, and the
+# lengths memory across a second channel, all standing on the band's south edge
+foreach engine [expr {$memories_beside ? $engines : {}}] {
+    set members [dict get $macros $engine]
+    set x [expr {$core_left + $engine * $column_width + $column_margin + $band_width + 2 * $macro_halo}]
+    set y $band_bottom
+    foreach master {fakeram_256x128 fakeram_256x64} {
+        set found [lsearch -all -inline -index 0 $members $master]
+        if {[llength $found] != 1} {
+            error "engine $engine has [llength $found] of $master, expected 1"
+        }
+        place [lindex $found 0 2] $x $y R180
+        set y [snap [expr {$y + [lindex [macro_size $master] 1]}] $row_height]
+    }
+    set x [expr {$x + $tallest_width + $small_channel}]
+    set y $band_bottom
+    set counts [lsort -index 1 [lsearch -all -inline -index 0 $members fakeregfile_128x64]]
+    if {[llength $counts] != 4} {
+        error "engine $engine has [llength $counts] count memories, expected 4"
+    }
+    foreach member $counts {
+        place [lindex $member 2] $x $y MX
+        set y [snap [expr {$y + [lindex [macro_size fakeregfile_128x64] 1]}] $row_height]
+    }
+    set x [expr {$x + [lindex [macro_size fakeregfile_128x64] 0] + $small_channel}]
+    set found [lsearch -all -inline -index 0 $members fakeram7_256x32]
+    if {[llength $found] != 1} {
+        error "engine $engine has [llength $found] lengths memories, expected 1"
+    }
+    place [lindex $found 0 2] $x $band_bottom MX
+}
+
 # taps
-# row pieces in the memory channels are dropped with their taps, because the channels are for routing only
+# row pieces in the channels are dropped with their taps, because the channels are for routing only
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $small_channel
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {$symbol_channel + 2 * $macro_halo}]
 
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl

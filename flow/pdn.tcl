@@ -26,3 +26,7 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default -halo $ma
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 
 pdngen
+
+# every supply pin reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -22,7 +22,7 @@ proc draw_picture {} {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.25 $::env(BSE_PICTURE)
+    save_image -resolution $::env(BSE_PICTURE_RESOLUTION) $::env(BSE_PICTURE)
 }
 
 # drawing needs the viewer's event loop, which runs offscreen too

@@ -41,6 +41,12 @@ set symbol_channel 14.0
 set small_channel 6.0
 # logic strip under the band, where the banks' wrapper registers meet the channel mouths
 set band_gap 10.8
+# least height of the logic strip under the engine memories, else they stand beside the band
+set logic_strip 40.0
+# engine memories beside the band: codes, channel, count memories, channel, lengths, with halos
+set beside_width 51.0
+# west margin of each engine column
+set column_margin 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -52,6 +58,8 @@ set pin_layer_west M4
 
 # placement
 set place_density 0.65
+# a macro input wire at least this long (um, bounding box) gets a strong driver
+set channel_wire 40.0
 set timing_derate 0.05
 
 proc save_stage {name} {

@@ -13,7 +13,6 @@ TOLERANCE = 0.02
 BANK = "fakeram7_2048x39"
 ENGINE_MEMORIES = {"fakeregfile_128x64": 4, "fakeram7_256x32": 1, "fakeram_256x128": 1, "fakeram_256x64": 1}
 MACROS = [BANK, *ENGINE_MEMORIES]
-ENGINES = 4
 # R180 and MX in DEF terms: pins face east and west, clock and address pins at the south end
 PAIR_ORIENTATIONS = ("S", "FS")
 
@@ -75,7 +74,11 @@ def read_def(path):
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
         }
-    return die, components, pins
+    blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for match in re.finditer(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1) if section else ""):
+        blockages.append(tuple(int(value) / units for value in match.groups()))
+    return die, components, pins, blockages
 
 
 def box(component, sizes):
@@ -113,7 +116,7 @@ def main():
         lefs += [Path(flow_home) / "platforms/asap7/lef" / f"{name}.lef" for name in MACROS]
     sizes = read_sizes(lefs)
 
-    die, components, pins = read_def(args.def_file)
+    die, components, pins, blockages = read_def(args.def_file)
     margin = float(settings["core_margin"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_width = core[2] - core[0]
@@ -140,7 +143,11 @@ def main():
               f"utilization as sized from synthesis {100 * sized:.1f}% (target {100 * SETTINGS['target_utilization']:.0f}%)")
 
     macros = [entry for entry in components if entry["master"] in MACROS]
-    check(len(macros) == 44, f"{len(macros)} macros found (44)")
+    engines = len({re.search(r"engine[^0-9]*([0-9]+)", entry["name"]).group(1) for entry in macros
+                   if re.search(r"engine[^0-9]*([0-9]+)", entry["name"])})
+    per_engine = 4 + sum(ENGINE_MEMORIES.values())
+    check(2 <= engines <= 4, f"{engines} engines (2 to 4)")
+    check(len(macros) == per_engine * engines, f"{len(macros)} macros found ({per_engine} for each of {engines} engines)")
     boxes = {entry["name"]: box(entry, sizes) for entry in macros}
     outside = [name for name, (x1, y1, x2, y2) in boxes.items()
                if x1 < core[0] - 1e-6 or y1 < core[1] - 1e-6 or x2 > core[2] + 1e-6 or y2 > core[3] + 1e-6]
@@ -151,7 +158,7 @@ def main():
     check(not overlaps, "no macros overlap" + (f", {overlaps[0]}" if overlaps else ""))
     check(all(entry.get("status") == "FIXED" for entry in macros), "macros fixed")
 
-    column_width = core_width / ENGINES
+    column_width = core_width / max(engines, 1)
     channel = float(settings["symbol_channel"])
     by_engine = {}
     for entry in macros:
@@ -160,7 +167,7 @@ def main():
             failures.append(f"no engine number in {entry['name']}")
             continue
         by_engine.setdefault(int(match.group(1)), []).append(entry)
-    check(sorted(by_engine) == list(range(ENGINES)), f"engines {sorted(by_engine)}")
+    check(sorted(by_engine) == list(range(engines)), f"engines {sorted(by_engine)}")
 
     band_bottom = min((boxes[entry["name"]][1] for entry in macros if entry["master"] == BANK), default=0.0)
     for engine in sorted(by_engine):
@@ -179,11 +186,20 @@ def main():
             if len(pair) == 2:
                 gap = boxes[pair[1]["name"]][0] - boxes[pair[0]["name"]][2]
                 check(abs(gap - channel) < 0.5, f"engine {engine}: channel of {gap:.2f} um between facing banks (~{channel:.0f})")
+                left, right = boxes[pair[0]["name"]][2], boxes[pair[1]["name"]][0]
+                bottom, top = boxes[pair[0]["name"]][1], boxes[pair[0]["name"]][3]
+                kept_out = any(x1 <= left + 0.01 and x2 >= right - 0.01 and y1 <= bottom + 0.01 and y2 >= top - 0.01
+                               for x1, y1, x2, y2 in blockages)
+                check(kept_out, f"engine {engine}: placement blockage over the channel at x {left:.1f} um")
 
         small = [entry for entry in members if entry["master"] != BANK]
         counts = {master: sum(1 for entry in small if entry["master"] == master) for master in ENGINE_MEMORIES}
         check(counts == ENGINE_MEMORIES, f"engine {engine}: memories {counts}")
-        check(all(boxes[entry["name"]][3] < band_bottom for entry in small), f"engine {engine}: memories below the band")
+        below = all(boxes[entry["name"]][3] < band_bottom for entry in small)
+        bank_east = max(boxes[entry["name"]][2] for entry in banks) if banks else 0.0
+        beside = all(boxes[entry["name"]][0] >= bank_east and abs(boxes[entry["name"]][1] - band_bottom) < 140
+                     and boxes[entry["name"]][1] >= band_bottom - 0.3 for entry in small)
+        check(below or beside, f"engine {engine}: memories below the band or beside it on its south edge")
         check(all(entry["orient"] in PAIR_ORIENTATIONS for entry in small), f"engine {engine}: memory pins at the south end")
 
     expected = south_order()
