@@ -26,7 +26,7 @@ export BSE_BUILD := $(BUILD)
 export BSE_NETLIST := $(BUILD)/synth.v
 export BSE_THREADS := $(THREADS)
 
-.PHONY: all lib synth floorplan place cts route gds early check-floorplan audit eqcheck clean FORCE
+.PHONY: all lib synth floorplan place picture cts route gds early check-floorplan audit equivalence ci clean FORCE
 all: place
 
 # each stage reruns only when the content of its inputs changes: a stage's .hash file holds the
@@ -43,8 +43,14 @@ $(BUILD)/lib.hash: scripts/make_library.py FORCE
 $(LIB_DIR)/removed_cells.txt: $(BUILD)/lib.hash
 	python3 scripts/make_library.py --out $(LIB_DIR)
 
+# the design parameters, rewritten only when they change
+$(BUILD)/parameters.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "ENGINES=$(BSE_ENGINES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.hash: $(RTL) $(SDC) $(SYNTH_TOOL_FILES) $(LIB_DIR)/removed_cells.txt FORCE
+$(BUILD)/synth.hash: $(RTL) $(SDC) $(SYNTH_TOOL_FILES) $(LIB_DIR)/removed_cells.txt $(BUILD)/parameters.txt FORCE
 	$(content_hash)
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	/usr/bin/time -f 'synthesis: %e s' $(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
@@ -65,9 +71,15 @@ $(BUILD)/placed.def: $(BUILD)/place.hash
 	/usr/bin/time -f 'placement: %e s' $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
 	@grep -E '^(scan:|wns|tns|worst|Design area)|Final overflow' $(BUILD)/place.log; tail -1 $(BUILD)/place.log
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen BSE_PICTURE_DEF=$< BSE_PICTURE=$(REAL_BUILD)/placed.png \
+	QT_QPA_PLATFORM=offscreen BSE_PICTURE_DEF=$< BSE_PICTURE=$(REAL_BUILD)/placed.png BSE_PICTURE_RESOLUTION=0.25 \
 	    openroad -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@test -s $@ || (tail -5 $(BUILD)/picture.log; exit 1)
+
+# the README's picture, drawn from the placed DEF at about 0.55 um a pixel
+picture: $(BUILD)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BSE_PICTURE_DEF=$< BSE_PICTURE=$(abspath doc/images/bse_placed.png) BSE_PICTURE_RESOLUTION=0.55 \
+	    openroad -no_init flow/picture.tcl > $(BUILD)/picture_doc.log 2>&1
+	@test -s doc/images/bse_placed.png || (tail -5 $(BUILD)/picture_doc.log; exit 1)
 
 cts route gds:
 	@echo "the $@ stage is not written yet"; exit 1
@@ -82,7 +94,19 @@ audit: $(BUILD)/placed.def
 	python3 scripts/audit_cells.py $(BUILD)/synth.v --lib $(LIB_DIR)
 	python3 scripts/audit_cells.py $< --lib $(LIB_DIR)
 
-eqcheck: $(BUILD)/eq/pass
+equivalence: $(BUILD)/eq/pass
+
+# what every landing runs: model, macro pins, bench with coverage and mutants, the flow as far as
+# it is written, the floorplan and cell audits, the early sign-off run and the equivalence proof
+ci:
+	python3 -m unittest discover -s model
+	python3 scripts/check_macro_pins.py
+	signoff run signoff/bse.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) audit
+	$(MAKE) early
+	$(MAKE) equivalence
 
 clean:
 	rm -rf $(BUILD) $(LIB_DIR)
