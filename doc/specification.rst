@@ -338,3 +338,53 @@ keep their position, entries below it move down by one, and a byte equal to
 the current one has rank 0. The comparators leave the loop, which keeps only
 the prefix OR and the multiplexers. The byte register is replicated so that no
 copy drives more than 32 comparators.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long edge south, sized so that
+standard cells, taps and macros fill 62% of the core at the first synthesis
+of two engines.
+
+==============================  ===================  ==============================================
+Item                            Value                Derivation
+==============================  ===================  ==============================================
+standard-cell area              13,504 um2           synthesis of two engines
+macro area                      34,259 um2           8 x 3,387 + 8 x 281 + 2 x 351 + 2 x 1,404 + 2 x 702
+core area                       77,680 um2           (13,504 + 34,259) / (0.62 - tap share 0.0044)
+core                            341.28 x 227.61 um   3:2, width on the 0.216 um site grid, height on rows
+die                             345.60 x 231.93 um   2.16 um margin for pins and row end caps
+==============================  ===================  ==============================================
+
+The engines stand in two columns of 170.6 um, engine 0 at the west next to the
+input pins. The north of each column holds its four symbol-buffer banks as two
+facing pairs around 14 um channels. The west bank of a pair is turned R180 and
+the east one MX, so all pins face the channel and the clock, address and
+enable pins come to its south end. The channels are routing-only under
+placement blockages, and the banks' wrapper registers stand at their mouths.
+The banks are 166.6 um tall, so the core has only a 60 um strip below them.
+The seven small memories of each engine therefore stand beside its band on
+the band's south edge: codes and workspace (R180) facing the four count
+memories (MX) across a 6 um channel, and the lengths memory across a second
+one. The logic of both engines, the dispatcher at the west and the arbiter,
+FIFO and ``out_clk`` logic at the east, fills the south strip and the spaces
+beside the memories. Wires from the wrapper registers up a channel run up to
+about 160 um with no room for buffers, so their drivers are x8 cells.
+
+The stream, clock and reset pins are on the south edge in the order given in
+the integration notes, on M5, and the scan ports on the west edge on M4.
+
+Power grid
+~~~~~~~~~~
+
+==========  ==================================  ========================
+Layer       Shapes                              Use
+==========  ==================================  ========================
+M1, M2      rails on every row                  cells
+M5          0.12 um straps, 5.4 um pitch        rails, macros' M4 pins
+M6          0.288 um straps, 5.4 um pitch
+M7          0.544 um straps, 21.6 um pitch
+M8, M9      1.6 um straps, 43.2 um pitch        M9 shapes are the pins
+==========  ==================================  ========================
+
+Signals route on M2 to M7, clocks on M4 to M7. M8 and M9 carry power only.
