@@ -101,6 +101,7 @@ equivalence: $(BUILD)/eq/pass
 ci:
 	python3 -m unittest discover -s model
 	python3 scripts/check_macro_pins.py
+	$(MAKE) lib
 	signoff run signoff/bse.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 	$(MAKE) place
 	$(MAKE) check-floorplan
