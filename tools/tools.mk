@@ -4,16 +4,19 @@ SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
 
 EQ_DIR := $(REAL_BUILD)/eq
 EQ_BUDGET_S := 3600
-EQ_LIBS = $(wildcard $(LIB_DIR)/SS/*_RVT_*.lib $(LIB_DIR)/SS/*_LVT_*.lib) $(MACRO_LIBS)
+EQ_LIBS = $(wildcard $(LIB_DIR)/SS/*_RVT_*.lib $(LIB_DIR)/SS/*_LVT_*.lib $(LIB_DIR)/SS/*_SLVT_*.lib) $(MACRO_LIBS)
 
-# reference of the RTL, and the job that proves the synthesized netlist against it
-$(BUILD)/eq.hash: $(RTL) $(BUILD)/synth.v tools/eqcheck.yaml tools/tools.mk FORCE
+# reference of the RTL, and the job that proves the last netlist of the flow (placed, with scan)
+# against it: scan_en held at 0, the scan outputs taken off both sides, taps left out
+EQ_NETLIST := $(BUILD)/placed.v
+
+$(BUILD)/eq.hash: $(RTL) $(EQ_NETLIST) tools/eqcheck.yaml tools/tools.mk scripts/netlist_for_equivalence.py FORCE
 	$(content_hash)
 $(BUILD)/eq/pass: $(BUILD)/eq.hash
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top bse -G ENGINES=$(BSE_ENGINES) --threads $(THREADS) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	    -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL)
-	cp $(BUILD)/synth.v $(EQ_DIR)/in/net.v
+	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL)
+	python3 scripts/netlist_for_equivalence.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --remove-port scan_out --drop-cell 'TAPCELL_\w+'
 	cp -r $(BUILD)/stages $(EQ_DIR)/in/stages
 	mkdir -p $(EQ_DIR)/in/lib && cp $(EQ_LIBS) $(EQ_DIR)/in/lib/
 	sed -e 's/@THREADS@/$(THREADS)/' -e 's/@BUDGET@/$(EQ_BUDGET_S)/' \
