@@ -70,6 +70,7 @@ $(BUILD)/place.hash: $(BUILD)/floorplan.def $(FLOW_SETUP) flow/place.tcl FORCE
 $(BUILD)/placed.def: $(BUILD)/place.hash
 	/usr/bin/time -f 'placement: %e s' $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
 	@grep -E '^(scan:|wns|tns|worst|Design area)|Final overflow' $(BUILD)/place.log; tail -1 $(BUILD)/place.log
+$(BUILD)/placed.v: $(BUILD)/placed.def ;
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BSE_PICTURE_DEF=$< BSE_PICTURE=$(REAL_BUILD)/placed.png BSE_PICTURE_RESOLUTION=0.25 \
 	    openroad -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1

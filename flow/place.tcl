@@ -72,3 +72,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_design_area
 save_stage placed
+write_verilog $build_dir/placed.v
