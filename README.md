@@ -27,7 +27,7 @@ come from commit 2ad7f4b and the runs named in `runs/runs.csv`.
 | static IR drop | at most 3% per rail | not run | | open |
 | bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, pass, pass (7 survivors) | sign-off `--only lock,design,bench,coverage,mutants` | met |
 | constraints and taps | sign-off early run | 5 of 5 checks pass | sign-off `--early` on the placed DEF | met |
-| equivalence of the synthesized netlist | proved | proved | `make equivalence` | met |
+| equivalence of the last netlist (placed, with scan) to the RTL | proved | proved with `scan_en` held at 0 | `make equivalence` | met |
 
 ## What is open
 
@@ -38,8 +38,8 @@ come from commit 2ad7f4b and the runs named in `runs/runs.csv`.
   192,852 cells. The sustained rate is therefore 0.39 GB/s on 32 KiB blocks.
 - Seven mutants survive within the bars and have no better test yet (listed in
   `runs/002-bench-and-yosys-form.rst`).
-- The scan chains are stitched but no shift simulation runs through them, and
-  the scanned, placed netlist is not yet proved equal to the RTL.
+- The scan chains are stitched but no shift simulation runs through them, so
+  shift mode is untested.
 - The four-state reset simulation in which no control output is unknown has
   not been written.
 - Macro timing rests on the kit's typical-only Liberty, so every figure that
