@@ -24,3 +24,6 @@ $(BUILD)/eq/pass: $(BUILD)/eq.hash
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence check failed with exit $$status (see $(EQ_DIR)/eqcheck.log)"; exit 1; fi
 	touch $@
+
+# four-state simulation from an unknown start: no control output unknown after each reset
+RESET_CHECK = poppy sim $(RTL) sim/macros/*.v sim/cells/*.v tests/reset_x_tb.sv --top reset_x_tb --seed 1
