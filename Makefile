@@ -26,7 +26,7 @@ export BSE_BUILD := $(BUILD)
 export BSE_NETLIST := $(BUILD)/synth.v
 export BSE_THREADS := $(THREADS)
 
-.PHONY: all lib synth floorplan place picture cts route gds early check-floorplan audit equivalence ci clean FORCE
+.PHONY: all lib synth floorplan place picture reset-check cts route gds early check-floorplan audit equivalence ci clean FORCE
 all: place
 
 # each stage reruns only when the content of its inputs changes: a stage's .hash file holds the
@@ -76,6 +76,12 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	    openroad -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@test -s $@ || (tail -5 $(BUILD)/picture.log; exit 1)
 
+# no control output unknown after each reset, in a four-state simulation
+reset-check:
+	$(RESET_CHECK) > $(BUILD)/reset_check.log 2>&1 || (tail -20 $(BUILD)/reset_check.log; exit 1)
+	@grep -q "RESET CHECK PASS" $(BUILD)/reset_check.log || (tail -20 $(BUILD)/reset_check.log; exit 1)
+	@tail -1 $(BUILD)/reset_check.log
+
 # the README's picture, drawn from the placed DEF at about 0.55 um a pixel
 picture: $(BUILD)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BSE_PICTURE_DEF=$< BSE_PICTURE=$(abspath doc/images/bse_placed.png) BSE_PICTURE_RESOLUTION=0.55 \
@@ -102,6 +108,7 @@ equivalence: $(BUILD)/eq/pass
 ci:
 	python3 -m unittest discover -s model
 	python3 scripts/check_macro_pins.py
+	$(MAKE) reset-check
 	$(MAKE) lib
 	signoff run signoff/bse.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 	$(MAKE) place

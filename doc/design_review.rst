@@ -59,7 +59,8 @@ their plusargs (``test=NAME``).
        Gated flops see no clock and stay unknown.
      - medium
      - Every clock-gate enable is forced on while its domain is in reset.
-     - four-state reset simulation, gate-level runs from random starts
+     - four-state reset simulation (``tests/reset_x_tb.sv``, ``make reset-check``);
+       gate-level runs from random starts once sign-off runs gatesim
    * - R7
      - ``core_rst_n`` falls just before an edge while valid and the registered
        ready are 1, so the front end counts a beat that is lost.

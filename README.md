@@ -27,6 +27,7 @@ come from commit 2ad7f4b and the runs named in `runs/runs.csv`.
 | static IR drop | at most 3% per rail | not run | | open |
 | bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, pass, pass (7 survivors) | sign-off `--only lock,design,bench,coverage,mutants` | met |
 | constraints and taps | sign-off early run | 5 of 5 checks pass | sign-off `--early` on the placed DEF | met |
+| no control output unknown after each reset | four-state simulation from an unknown start | passes (`make reset-check`) | `tests/reset_x_tb.sv` | met at RTL |
 | equivalence of the last netlist (placed, with scan) to the RTL | proved | proved with `scan_en` held at 0 | `make equivalence` | met |
 
 ## What is open
@@ -40,15 +41,13 @@ come from commit 2ad7f4b and the runs named in `runs/runs.csv`.
   `runs/002-bench-and-yosys-form.rst`).
 - The scan chains are stitched but no shift simulation runs through them, so
   shift mode is untested.
-- The four-state reset simulation in which no control output is unknown has
-  not been written.
 - Macro timing rests on the kit's typical-only Liberty, so every figure that
   involves a macro is an estimate.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-tests, the macro pin check, the bench with coverage and mutants under the
+tests, the macro pin check, the four-state reset simulation, the bench with coverage and mutants under the
 sign-off command, the flow through placement, the floorplan check, the cell
 audit, the early sign-off run and the equivalence proof. `make place` builds
 the restricted library, synthesizes, floorplans and places into `build/bse/`.
