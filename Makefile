@@ -78,6 +78,7 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 
 # no control output unknown after each reset, in a four-state simulation
 reset-check:
+	@mkdir -p $(BUILD)
 	$(RESET_CHECK) > $(BUILD)/reset_check.log 2>&1 || (tail -20 $(BUILD)/reset_check.log; exit 1)
 	@grep -q "RESET CHECK PASS" $(BUILD)/reset_check.log || (tail -20 $(BUILD)/reset_check.log; exit 1)
 	@tail -1 $(BUILD)/reset_check.log
