@@ -32,3 +32,11 @@ Run     WNS (ps)  TNS (ps)  Hold (ps)   Area (um2)
 Hold is with ideal clocks before the clock tree, and no hold repair has run.
 The clock tree, routing and parasitic extraction have not been run, so these
 figures are estimates from placement. The macros have typical Liberty only.
+
+The checks that hold this run were each seen to fail on a planted fault. The
+floorplan check failed on a copy of the placed DEF with one channel blockage
+removed. The equivalence proof of the placed, scanned netlist answered
+NOT-EQUIVALENT (exit 1) after about 6 minutes on a copy with the inverter at
+``m_axis_tlast`` turned into a buffer. On a copy with one AND gate deep in the
+logic turned into an OR it gave no answer within 20 minutes, which counts as a
+failure of the check, not a pass.
