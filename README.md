@@ -10,8 +10,10 @@ second 64-bit AXI4-Stream through an asynchronous FIFO. It is one flat block,
 
 ![placed bse](doc/images/bse_placed.png)
 
-The design is placed but not routed, and it is not signed off. Figures below
-come from commit 2ad7f4b and the runs named in `runs/runs.csv`.
+The design is placed but not routed, and it is not signed off. The synthesis
+and placement figures below come from commit 2ad7f4b (run 004 in
+`runs/runs.csv`); a clean-checkout run of `make ci` at commit 32b18ea gave the
+same placement figures and the check results shown.
 
 ## Targets and results
 
