@@ -86,3 +86,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"     # 6 x 32,768 + 40,000 for a 32 KiB block
 max = 236608
+
+[[goal]]
+figure = "die_area_um2"           # outline frozen at RTL freeze: die 345.60 x 231.93 um
+min = 80154
+max = 80156
