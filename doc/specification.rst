@@ -389,9 +389,14 @@ enable pins come to its south end. The channels are routing-only under
 placement blockages, and the banks' wrapper registers stand at their mouths.
 The banks are 166.6 um tall, so the core has only a 60 um strip below them.
 The seven small memories of each engine therefore stand beside its band on
-the band's south edge: codes and workspace (R180) facing the four count
-memories (MX) across a 6 um channel, and the lengths memory across a second
-one. The logic of both engines, the dispatcher at the west and the arbiter,
+the band's south edge, with two logic channels between them. The four count
+memories (MX) face a 10.7 um channel on the band side, which holds their 840
+wrapper registers and the count unit. The codes and workspace memories (R180)
+stand back to back with them and face a 5.2 um channel, which they share with
+the lengths memory (MX) across it. The channels keep their rows and taps, and
+their widths follow the pins that face them (840 against 481). Every memory's
+registers thus stand at its own pins, and no memory's data has to cross
+another memory, where M6 is the only horizontal layer left. The logic of both engines, the dispatcher at the west and the arbiter,
 FIFO and ``out_clk`` logic at the east, fills the south strip and the spaces
 beside the memories. Wires from the wrapper registers up a channel run up to
 about 160 um with no room for buffers, so their drivers are x8 cells.
@@ -420,6 +425,7 @@ The static drop is 1.9% on VDD and 1.7% on VSS against the 3% limit (run
 007).
 
 Signals route on M2 to M7. The clock tree's nets between its buffers route on M4 to M7, with
-pieces of at most 2 um on M2 and M3 where a net only joins two neighbouring pins. Leaf nets, from
+pieces of at most 2 um on M2 and M3 where a net only joins two neighbouring pins. A tree net whose
+whole wire is under 5 um joins two neighbouring buffers and stays on M2 and M3. Leaf nets, from
 the last buffer to the registers, route on the signal layers like data nets. M8 and M9 carry power
 only.

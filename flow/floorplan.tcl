@@ -107,13 +107,18 @@ if {$band_width > $column_width} {
 }
 set band_bottom [expr {$core_top - $bank_height}]
 set pair_step [expr {2 * $bank_width + $symbol_channel + 2 * $macro_halo}]
+# width of the engine memories and their channels beside the band, with halos
+set beside_width [expr {$count_channel + $memory_channel + 7 * $macro_halo}]
+foreach master {fakeregfile_128x64 fakeram_256x128 fakeram7_256x32} {
+    set beside_width [expr {$beside_width + [lindex [macro_size $master] 0]}]
+}
 foreach engine $engines {
     set banks [lsort -index 1 [lsearch -all -inline -index 0 [dict get $macros $engine] fakeram7_2048x39]]
     if {[llength $banks] != 4} {
         error "engine $engine has [llength $banks] symbol buffer banks"
     }
     set x [expr {$core_left + $engine * $column_width + ($column_width - $band_width) / 2}]
-    if {$column_width - $band_width >= $beside_width + 2 * $column_margin} {
+    if {$column_width - $band_width - $column_margin >= $beside_width} {
         set x [expr {$core_left + $engine * $column_width + $column_margin}]
     }
     foreach {west east} $banks {
@@ -195,21 +200,12 @@ foreach engine [expr {$memories_beside ? {} : $engines}] {
     place [lindex $single 2] $x [snap_down [expr {$small_top - $height}] $row_height] MX
 }
 
-# beside the band: codes and workspace facing the four count memories across a channel, and the
-# lengths memory across a second channel, all standing on the band's south edge
+# beside the band: the count memories face a logic channel on the band side that holds their
+# registers and the counter; the codes and workspace stand back to back with them and face a second
+# channel, which they share with the lengths memory across it
 foreach engine [expr {$memories_beside ? $engines : {}}] {
     set members [dict get $macros $engine]
-    set x [expr {$core_left + $engine * $column_width + $column_margin + $band_width + 2 * $macro_halo}]
-    set y $band_bottom
-    foreach master {fakeram_256x128 fakeram_256x64} {
-        set found [lsearch -all -inline -index 0 $members $master]
-        if {[llength $found] != 1} {
-            error "engine $engine has [llength $found] of $master, expected 1"
-        }
-        place [lindex $found 0 2] $x $y R180
-        set y [snap [expr {$y + [lindex [macro_size $master] 1]}] $row_height]
-    }
-    set x [expr {$x + $tallest_width + $small_channel}]
+    set x [expr {$core_left + $engine * $column_width + $column_margin + $band_width + 2 * $macro_halo + $count_channel}]
     set y $band_bottom
     set counts [lsort -index 1 [lsearch -all -inline -index 0 $members fakeregfile_128x64]]
     if {[llength $counts] != 4} {
@@ -219,7 +215,19 @@ foreach engine [expr {$memories_beside ? $engines : {}}] {
         place [lindex $member 2] $x $y MX
         set y [snap [expr {$y + [lindex [macro_size fakeregfile_128x64] 1]}] $row_height]
     }
-    set x [expr {$x + [lindex [macro_size fakeregfile_128x64] 0] + $small_channel}]
+
+    set x [expr {$x + [lindex [macro_size fakeregfile_128x64] 0] + 2 * $macro_halo}]
+    set y $band_bottom
+    foreach master {fakeram_256x128 fakeram_256x64} {
+        set found [lsearch -all -inline -index 0 $members $master]
+        if {[llength $found] != 1} {
+            error "engine $engine has [llength $found] of $master, expected 1"
+        }
+        place [lindex $found 0 2] $x $y R180
+        set y [snap [expr {$y + [lindex [macro_size $master] 1]}] $row_height]
+    }
+
+    set x [expr {$x + $tallest_width + 2 * $macro_halo + $memory_channel}]
     set found [lsearch -all -inline -index 0 $members fakeram7_256x32]
     if {[llength $found] != 1} {
         error "engine $engine has [llength $found] lengths memories, expected 1"
@@ -228,9 +236,21 @@ foreach engine [expr {$memories_beside ? $engines : {}}] {
 }
 
 # taps
-# row pieces in the channels are dropped with their taps, because the channels are for routing only
+# the symbol channels are for routing only, so their row pieces go before the taps; the logic
+# channels beside the band keep theirs
+cut_rows -endcap_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+set routing_channels [lmap blockage [$block getBlockages] {$blockage getBBox}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach channel $routing_channels {
+        if {[$box xMin] >= [$channel xMin] && [$box xMax] <= [$channel xMax] && [$box yMax] > [$channel yMin]} {
+            odb::dbRow_destroy $row
+            break
+        }
+    }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {$symbol_channel + 2 * $macro_halo}]
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl

@@ -61,8 +61,12 @@ set small_channel 6.0
 set band_gap 10.8
 # least height of the logic strip under the engine memories, else they stand beside the band
 set logic_strip 40.0
-# engine memories beside the band: codes, channel, count memories, channel, lengths, with halos
-set beside_width 51.0
+# logic channels beside the band, between the macro halos: the count memories' registers in the
+# first, the codes', workspace's and lengths' in the second, in the ratio of their pins
+set count_channel 10.74
+set memory_channel 5.16
+# narrower row pieces between macros get no taps
+set row_min_width 4.0
 # west margin of each engine column
 set column_margin 2.16
 set tap_master TAPCELL_ASAP7_75t_R
