@@ -27,7 +27,7 @@ export BSE_BUILD := $(BUILD)
 export BSE_NETLIST := $(BUILD)/synth.v
 export BSE_THREADS := $(THREADS)
 
-.PHONY: all lib synth floorplan place picture reset-check cts grt route final gds views scan-check check-layout early check-floorplan audit equivalence ci signoff clean FORCE
+.PHONY: all lib synth floorplan place picture congestion-map reset-check cts grt route final gds views scan-check check-layout early check-floorplan audit equivalence ci signoff clean FORCE
 all: place
 
 # each stage reruns only when the content of its inputs changes: a stage's .hash file holds the
@@ -116,6 +116,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --out $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
 	@tail -1 $(BUILD)/gds.log
 
+# the global route's demand on M5 to M7 a gcell, with the edges over the routing reserve in red
+congestion-map: $(BUILD)/grt.def
+	python3 scripts/congestion_map.py --def $< --guides $(BUILD)/grt.guide --report $(BUILD)/congestion.rpt \
+	    --lef $(MACRO_LEFS) --out $(BUILD)/congestion.png
+
 # hand-off views: GDS, LEF abstract, a Liberty model and SPEF per corner, netlist and SDC
 VIEWS := abstract SS TT FF
 views: $(BUILD)/views/bse.lef
@@ -145,6 +150,7 @@ check-layout: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/clock_arrivals.txt
 	python3 scripts/check_layout.py utilization --def $(BUILD)/final.def || status=1; \
 	python3 scripts/check_layout.py scan --chains $(BUILD)/scan_chains.txt --netlist $(BUILD)/final.v --def $(BUILD)/final.def || status=1; \
 	python3 scripts/check_layout.py routing --def $(BUILD)/final.def || status=1; \
+	python3 scripts/check_layout.py overflow --log $(BUILD)/grt.log || status=1; \
 	python3 scripts/check_layout.py skew --report $(BUILD)/clock_arrivals.txt || status=1; \
 	python3 scripts/audit_cells.py $(BUILD)/final.v --lib $(LIB_DIR) || status=1; \
 	python3 scripts/audit_cells.py $(BUILD)/final.def --lib $(LIB_DIR) || status=1; \
@@ -181,10 +187,11 @@ ci:
 	$(MAKE) equivalence
 
 # the whole sign-off run on the final layout, then the project's own checks; outside CI, since it
-# takes about 25 minutes and 36 GB
+# took 61 minutes and about 15 GB at four jobs (run 008); SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
-	signoff run signoff/bse.toml --out build/signoff/bse -j 4 || status=1; \
+	signoff run signoff/bse.toml --out build/signoff/bse -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) scan-check || status=1; \

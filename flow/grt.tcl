@@ -5,6 +5,8 @@ read_db $build_dir/cts.odb
 read_routed_constraints
 
 # global route
+# the report file is written only where edges overflow, so an old one must not stand
+file delete -force $build_dir/congestion.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
@@ -29,4 +31,5 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
+write_guides $build_dir/grt.guide
 save_stage grt

@@ -586,6 +586,7 @@ def check_routing(args):
                 len(clock_outside) if not clock_outside else f"{len(clock_outside)}, first {clock_outside[0][0]} on {' '.join(clock_outside[0][1])}", 0)
     # the router bounds trunk nets by the clock layers, but leaf nets take the signal layers
     trunk_limit = round(args.clock_pin_access_um * units)
+    local_limit = round(args.clock_local_um * units)
     low = sorted(low_layers, key=layers.index)
     leaves = {net.name for net in clock_nets
               if any(pin[0] != "PIN" and not REPEATER.match(masters.get(pin[0], "")) and not CLOCK_GATE.match(masters.get(pin[0], ""))
@@ -594,14 +595,41 @@ def check_routing(args):
     for title, group in (("trunk", [net for net in clock_nets if net.name not in leaves]),
                          ("leaf", [net for net in clock_nets if net.name in leaves])):
         segments = [(net.name, layer, length) for net in group for layer, length in net.segments]
-        over = [segment for segment in segments if segment[2] > trunk_limit] if title == "trunk" else []
+        # a net whose whole wire is shorter than the local bound joins neighbouring cells and has no
+        # trunk to lift; its low-layer wire is counted, not judged
+        local = {net.name for net in group if sum(net.length.values()) <= local_limit}
+        over = [segment for segment in segments if segment[2] > trunk_limit and segment[0] not in local] if title == "trunk" else []
         worst = max(segments, key=lambda segment: segment[2], default=("", "", 0))
         lengths = ", ".join(f"{layer} {sum(net.length[layer] for net in group) * scale:.1f} um" for layer in low)
         share = 100.0 * sum(net.length[layer] for net in group for layer in low) / max(total, 1)
         report.line(not over, f"clock {title} nets ({len(group)}) on {' '.join(low)}",
                     f"{lengths}, {share:.1f}% of all clock wire, longest segment {worst[2] * scale:.3f} um"
+                    + (f", {len(local)} local nets under {args.clock_local_um:g} um" if title == "trunk" else "")
                     + (f", {len(over)} segments over in {len({segment[0] for segment in over})} nets, first {over[0][0]}" if over else ""),
                     f"{args.clock_pin_access_um:g} um a segment, pin access only" if title == "trunk" else "signal layers, figure only")
+    return report.finish()
+
+
+# global-route overflow
+
+def check_overflow(args):
+    report = Report("global route overflow")
+    try:
+        text = Path(args.log).read_text()
+    except OSError as error:
+        report.fail(f"log read: {error}")
+        return report.finish()
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)\s*$", text, re.M)
+    if not totals:
+        report.fail(f"{args.log} holds no congestion table of a global route")
+        return report.finish()
+    horizontal, vertical, total = (int(value) for value in totals[-1])
+    report.line(total == 0, "tracks over the routing reserve after the first global route",
+                f"{total} (worst edge {horizontal} horizontal, {vertical} vertical)", 0)
+    overflows = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
+    worst = max((int(tracks) for edges, tracks in overflows), default=0)
+    report.line(not overflows, "global routes that end over the reserve, first route and repairs",
+                f"{len(overflows)}" + (f", worst {worst} tracks" if overflows else ""), 0)
     return report.finish()
 
 
@@ -717,7 +745,12 @@ def main():
     command.add_argument("--clock-ports", default=",".join(CLOCK_PORTS))
     command.add_argument("--pin-access-um", type=float, default=1.0)
     command.add_argument("--clock-pin-access-um", type=float, default=2.0)
+    command.add_argument("--clock-local-um", type=float, default=5.0)
     command.set_defaults(run=check_routing)
+
+    command = commands.add_parser("overflow", help="gcell edges over the routing reserve, from the global route's log")
+    command.add_argument("--log", default="build/bse/grt.log")
+    command.set_defaults(run=check_overflow)
 
     command = commands.add_parser("skew", help="clock arrival at port and engine registers, from flow/clock_report.tcl")
     command.add_argument("--report", default="build/bse/clock_arrivals.txt")
