@@ -60,7 +60,9 @@ their plusargs (``test=NAME``).
      - medium
      - Every clock-gate enable is forced on while its domain is in reset.
      - four-state reset simulation (``tests/reset_x_tb.sv``, ``make reset-check``);
-       gate-level runs from random starts once sign-off runs gatesim
+       sign-off's gate-level runs of every bench case on the synthesized and
+       routed netlists, each from three random starts and from all ones,
+       ``test=random_start`` among them (run 008)
    * - R7
      - ``core_rst_n`` falls just before an edge while valid and the registered
        ready are 1, so the front end counts a beat that is lost.
