@@ -137,6 +137,23 @@ $(BUILD)/clock_arrivals.txt: $(BUILD)/final.def flow/clock_report.tcl $(FLOW_SET
 	    || (tail -20 $(BUILD)/clock_report.log; exit 1)
 	@tail -1 $(BUILD)/clock_report.log
 
+# worst setup (SS) and hold (FF) slack of each path class of the final layout, timed with sign-off's
+# parasitics one corner and mode a session, then tabled beside the flow's and sign-off's own figures
+PATH_PARASITICS := build/signoff/bse/parasitics
+PATH_SIGNOFF_REPORT := $(PATH_PARASITICS)/../report.json
+PATH_SESSIONS := func/SS func/FF shift/SS shift/FF table
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(BUILD)/path_classes
+	@for session in $(PATH_SESSIONS); do \
+	    log=$(BUILD)/path_classes/$$(echo $$session | tr / _).log; \
+	    BSE_PATHS_SESSION=$$session BSE_PATHS_PARASITICS=$(PATH_PARASITICS) BSE_SIGNOFF_REPORT=$(PATH_SIGNOFF_REPORT) \
+	    BSE_TIMER_HOOK=tools/signoff_timing.tcl \
+	        /usr/bin/time -f "$$session: %e s" $(LAYOUT) flow/path_classes.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done
+	@cat $(BUILD)/path_classes.txt
+
 # physical targets that the sign-off run does not measure, on the final layout; every check runs
 # and the target fails if any of them did
 check-layout: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/clock_arrivals.txt
