@@ -151,7 +151,7 @@ if {$session eq "table"} {
             error "unannotated driver [string trim $line] is not in the layout"
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        if {$net ni {"" NULL} && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             || [llength [get_ports -quiet -of_objects $net]])} {
             lappend loaded [get_full_name $pin]
         }
