@@ -18,6 +18,8 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
             "supply0", "supply1", "tri", "wand", "wor", "parameter", "localparam", "defparam"}
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+DRIVE = re.compile(r"x(p?\d+(?:p\d+)?)[A-Za-z]*$")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
 def strip_comments(text):
@@ -55,11 +57,47 @@ def components(text):
     return counts, set()
 
 
+def drive_of(master):
+    match = DRIVE.search(STANDARD_CELL.sub("", master))
+    return "x" + match.group(1) if match else "none"
+
+
+def drive_order(drive):
+    return float(drive[1:].replace("p", ".")) if drive != "none" else 0.0
+
+
+def table(title, rows, total):
+    width = max([len(title)] + [len(name) for name, _ in rows])
+    lines = [f"{title:<{width}}  {'instances':>9}  {'share':>7}"]
+    lines += [f"{name:<{width}}  {count:>9}  {100.0 * count / total:>6.2f}%" for name, count in rows]
+    return lines
+
+
+def report(path, summary, masters, failures):
+    """Write the summary and the counts by threshold voltage, drive strength and master."""
+    cells = {master: count for master, count in masters.items() if not PHYSICAL.match(master)}
+    total = sum(cells.values())
+    flavours, drives = Counter(), Counter()
+    for master, count in cells.items():
+        flavours[FLAVOURS[STANDARD_CELL.search(master).group(1)]] += count
+        drives[drive_of(master)] += count
+    lines = summary + [""]
+    lines += table("threshold voltage", [(name, flavours[name]) for name in ("RVT", "LVT", "SLVT", "SRAM") if flavours[name]], total)
+    lines += [""] + table("drive strength", sorted(drives.items(), key=lambda item: drive_order(item[0])), total)
+    lines += [""] + table("master", sorted(cells.items()), total)
+    physical = {master: count for master, count in masters.items() if PHYSICAL.match(master)}
+    lines += [""] + table("physical only", sorted(physical.items()), sum(physical.values()) or 1)
+    lines += [""] + [f"FAIL: {failure}" for failure in failures]
+    lines.append("audit " + ("failed" if failures else "passed"))
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="Verilog netlist, or a DEF")
     parser.add_argument("--lib", default="build/lib", help="folder of make_library.py's lists")
     parser.add_argument("--max-slvt-pct", type=float, default=28.0)
+    parser.add_argument("--report", help="also write the counts by threshold voltage, drive strength and master here")
     args = parser.parse_args()
 
     lib = Path(args.lib)
@@ -72,6 +110,7 @@ def main():
     standard = Counter()
     macros = Counter()
     physical = 0
+    masters = Counter()
     for master, count in counts.items():
         if master in modules:
             continue
@@ -83,6 +122,7 @@ def main():
             continue
         if master not in kept and master not in removed:
             failures.append(f"cell outside the restricted library {master}: {count} instances")
+        masters[master] += count
         if PHYSICAL.match(master):
             physical += count
             continue
@@ -90,11 +130,15 @@ def main():
 
     total = sum(standard.values())
     slvt_pct = 100.0 * standard["SL"] / total if total else 0.0
-    print(f"netlist:           {args.netlist}")
-    print(f"standard cells:    {total} (RVT {standard['R']}, LVT {standard['L']}, SLVT {standard['SL']})")
-    print(f"SLVT share:        {slvt_pct:.2f}% (limit {args.max_slvt_pct:.2f}%)")
-    print(f"physical only:     {physical} (not counted)")
-    print(f"macros:            {sum(macros.values())} (" + ", ".join(f"{name} {count}" for name, count in sorted(macros.items())) + ")")
+    summary = [
+        f"netlist:           {args.netlist}",
+        f"standard cells:    {total} (RVT {standard['R']}, LVT {standard['L']}, SLVT {standard['SL']})",
+        f"SLVT share:        {slvt_pct:.2f}% (limit {args.max_slvt_pct:.2f}%)",
+        f"removed cells:     {sum(counts[master] for master in counts if master in removed)}",
+        f"physical only:     {physical} (not counted)",
+        f"macros:            {sum(macros.values())} (" + ", ".join(f"{name} {count}" for name, count in sorted(macros.items())) + ")",
+    ]
+    print("\n".join(summary))
     if not total:
         failures.append("no standard cells found")
     if slvt_pct > args.max_slvt_pct:
@@ -102,6 +146,8 @@ def main():
     for failure in failures:
         print(f"FAIL: {failure}")
     print("audit " + ("failed" if failures else "passed"))
+    if args.report:
+        report(args.report, summary, masters, failures)
     return 1 if failures else 0
 
 
