@@ -116,15 +116,50 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --out $@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
 	@tail -1 $(BUILD)/gds.log
 
-# hand-off views: GDS, LEF abstract, a Liberty model and SPEF per corner, netlist and SDC
-VIEWS := abstract SS TT FF
-views: $(BUILD)/views/bse.lef
-$(BUILD)/views/bse.lef: $(BUILD)/final.def $(BUILD)/final.gds flow/views.tcl $(FLOW_SETUP) $(SDC)
+# hand-off views, each layout session on its own: the abstract and both netlists, the constraints of
+# each mode resolved, and the timing model and parasitics of each corner
+VIEWS_DIR := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := bse.gds bse.lef bse.v bse_lvs.v $(foreach mode,$(VIEW_MODES),bse_$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),bse_$(corner).lib bse_$(corner).spef) cell_audit.txt
+VIEW_INPUTS := $(BUILD)/final.def flow/views.tcl $(FLOW_SETUP)
+COMMITTED_VIEWS := bse.lef $(foreach corner,$(VIEW_CORNERS),bse_$(corner).lib)
+
+views: $(VIEWS_DIR)/MANIFEST
+
+$(VIEWS_DIR)/bse.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
-	for view in $(VIEWS); do \
-	    BSE_VIEW=$$view $(LAYOUT) flow/views.tcl > $(BUILD)/views_$$view.log 2>&1 || { tail -20 $(BUILD)/views_$$view.log; exit 1; }; \
-	done
-	cp $(BUILD)/final.v $(BUILD)/final.gds $(@D)/
+	cp $< $@
+
+$(VIEWS_DIR)/bse.lef $(VIEWS_DIR)/bse.v $(VIEWS_DIR)/bse_lvs.v &: $(VIEW_INPUTS) flow/pins.tcl scripts/check_abstract.py
+	BSE_VIEW=abstract $(LAYOUT) flow/views.tcl > $(BUILD)/views_abstract.log 2>&1 || (tail -20 $(BUILD)/views_abstract.log; exit 1)
+	python3 scripts/check_abstract.py $(VIEWS_DIR)/bse.lef --def $(BUILD)/final.def --pins flow/pins.tcl --setup flow/setup.tcl \
+	    || (rm -f $(VIEWS_DIR)/bse.lef; exit 1)
+
+$(VIEWS_DIR)/bse_%.sdc: constraints/%.sdc $(VIEW_INPUTS)
+	BSE_VIEW=$* BSE_SDC=$< $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
+
+$(VIEWS_DIR)/bse_%.lib $(VIEWS_DIR)/bse_%.spef: $(VIEW_INPUTS) $(SDC)
+	BSE_VIEW=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
+
+$(VIEWS_DIR)/cell_audit.txt: $(VIEWS_DIR)/bse_lvs.v scripts/audit_cells.py $(LIB_DIR)/removed_cells.txt
+	python3 scripts/audit_cells.py $< --lib $(LIB_DIR) --report $@.new
+	@mv $@.new $@
+
+# checksums of the views and the commit they were built from, renewed on every call
+$(VIEWS_DIR)/MANIFEST: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) FORCE
+	@{ echo "commit $$(git rev-parse HEAD)"; \
+	    if [ -z "$$(git status --porcelain)" ]; then echo "tree clean"; else echo "tree modified"; fi; \
+	    cd $(VIEWS_DIR) && sha256sum $(VIEW_FILES); } > $@.new
+	@mv $@.new $@
+	@head -2 $@
+
+# the abstract and the models are also committed under views/, as copies of the built ones
+.PHONY: commit-views
+commit-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # a shift through every chain of the routed netlist, checked flop by flop against the chain listing
 scan-check: $(BUILD)/final.v $(BUILD)/scan_chains.txt
