@@ -5,6 +5,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 POWER_LAYER = "M9"
@@ -100,7 +101,11 @@ def read_pin_file(pins_path, setup_path):
     settings = dict(re.findall(r"^\s*set\s+(pin_layer_\w+)\s+(\S+)\s*$", Path(setup_path).read_text(), re.M))
     script = PIN_FILE_STUBS + "".join(f"set {name} {value}\n" for name, value in settings.items())
     script += f"source {{{Path(pins_path).resolve()}}}\n"
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    # tclsh goes on past an error in a script read from its input, so the script is run as a file
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as file:
+        file.write(script)
+        file.flush()
+        result = subprocess.run(["tclsh", file.name], capture_output=True, text=True)
     if result.returncode:
         raise SystemExit(f"{pins_path}: could not run the pin file: {result.stderr.strip()}")
     placed = {}
