@@ -79,3 +79,16 @@ scheme = "other"
 from = ["core_rst_n", "out_rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset inputs, held inactive by the tester while the chains shift"
+
+[[rebuilt]]
+committed = "views/bse.lef"
+built = "build/bse/views/bse.lef"
+[[rebuilt]]
+committed = "views/bse_SS.lib"
+built = "build/bse/views/bse_SS.lib"
+[[rebuilt]]
+committed = "views/bse_TT.lib"
+built = "build/bse/views/bse_TT.lib"
+[[rebuilt]]
+committed = "views/bse_FF.lib"
+built = "build/bse/views/bse_FF.lib"
