@@ -3,13 +3,79 @@ Integration notes
 
 ``bse`` is one flat hard block. It sits between a suffix-sort front end, which
 shares ``core_clk`` and abuts the block on its south edge, and the stream DMA,
-which is reached across a routing channel on ``out_clk``. The hand-off views
-are the GDS, a LEF abstract, Liberty timing models for SS, TT and FF, the
-routed netlist, SPEF and the functional SDC, all built by ``make views`` into
-``build/bse/views/``. Each model is written with the clock tree propagated and
-without the input driving cell of the block's own budgets, so the chip's
-drivers must be given at the top. The scan shift constraints are
-``constraints/shift.sdc``.
+which is reached across a routing channel on ``out_clk``. Two engines are built
+(``ENGINES`` = 2), which gives 0.39 GB/s on 32 KiB blocks.
+
+The figures below come from the views of the layout at commit a2d46cd (run
+008). They will be refreshed from the final layout, as described under
+Hand-off views.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed layout into
+``build/bse/views/``. Each layout session reads the final database on its own,
+so that no view takes another corner's delays.
+
+==============  ========================  ====================================================
+View            Files                     Built from
+==============  ========================  ====================================================
+layout          ``bse.gds``               copy of the signed-off GDS, standard cells merged,
+                                          memories as empty cells under the kit's names
+abstract        ``bse.lef``               the routed layout, checked against the placed
+                                          design and the pin file by
+                                          ``scripts/check_abstract.py``
+netlists        ``bse.v``,                the routed layout, ``bse.v`` without fill, tap and
+                ``bse_lvs.v``             decap cells, ``bse_lvs.v`` with them and with the
+                                          supply connections, for LVS at the top
+constraints     ``bse_func.sdc``,         ``constraints/func.sdc`` and ``constraints/shift.sdc``
+                ``bse_shift.sdc``         read on the extracted layout at SS and written
+                                          back as plain SDC
+timing models   ``bse_SS.lib``,           one session a corner, functional constraints
+                ``bse_TT.lib``,           without the input driving cell, clocks propagated,
+                ``bse_FF.lib``            wires from the corner's SPEF
+parasitics      ``bse_SS.spef``,          extraction in each corner's session
+                ``bse_TT.spef``,
+                ``bse_FF.spef``
+cell audit      ``cell_audit.txt``        ``bse_lvs.v`` against the yield-approved cell list
+manifest        ``MANIFEST``              SHA-256 of every view, the commit and whether the
+                                          tree was clean
+==============  ========================  ====================================================
+
+A second build of the views gives byte-identical files. The LEF abstract and
+the three models are also committed under ``views/``, and the sign-off run
+checks that they equal the built ones. After a new layout they are refreshed
+by ``make commit-views`` from a clean checkout, and the tables of this chapter
+by ``python3 scripts/port_timing.py``, whose output they are.
+
+The abstract obstructs M1 to M7 over the whole block and M8 and M9 over the
+block's own straps. The resolved constraints need no file outside the views.
+Each port budget in them refers to the register clock pin nearest the mean
+clock arrival at SS (``g_engine[0].u_engine.u_mtf.match[66]`` for
+``core_clk``, ``u_fifo.output_word[51]`` for ``out_clk``). Sign-off chooses
+that register at each corner, so at FF the worst functional setup slack reads
+2.9 ps lower with the resolved file than with the original.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+wires. They differ only in the last digits of some coupling capacitances.
+
+The routed netlist holds 108,332 standard cells (83.2% RVT, 10.7% LVT and
+6.1% SLVT), 113,273 fill, tap and decap cells and 22 memories, and no cell
+that the yield-approved list removes.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written with the clock tree propagated and without the
+``BUFx4`` input driver of the block's own budgets, so the chip's drivers count
+at the top. ``scan_en`` is left free in the models, so that they hold its arcs
+and those of the scan ports for the shift mode. Its setup to ``core_clk`` is
+2.05 ns at SS, which only the shift period meets, so the chip's functional
+analysis must hold ``scan_en`` at 0.
+
+The models' clock tree paths and clock-to-output delays are nominal, while
+their setup and hold include the block's 5% on-chip variation (10% on the
+memories). The chip's own derate therefore applies to the former.
 
 Clocks
 ------
@@ -21,12 +87,29 @@ Clock          Period       Notes
 ``out_clk``    1.000 ns     stream fabric clock, asynchronous to ``core_clk``
 =============  ===========  ============================================================
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` = 1. The block has
-no generated clock. Port budgets count from the mean clock arrival at the
-block's registers.
+The block has no generated clock. The insertion delay below is the earliest
+(Min) and latest (Max) clock tree path of each model, with a 20 ps transition
+at the clock pin.
 
-Port budgets
-------------
+============  ======  ========  ========  ===============
+Clock         Corner  Min (ps)  Max (ps)  Balance to (ps)
+============  ======  ========  ========  ===============
+``core_clk``  SS      278.7     312.4     295.5
+``core_clk``  TT      214.3     238.3     226.3
+``core_clk``  FF      176.6     197.2     186.9
+``out_clk``   SS      59.0      64.0      61.5
+``out_clk``   TT      46.7      50.8      48.7
+``out_clk``   FF      39.1      42.9      41.0
+============  ======  ========  ========  ===============
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the chip's registers on each clock must be balanced to the midpoint of the
+insertion (Balance to). Sign-off's mean latency of 323 ps at SS is about 30 ps
+larger, because it includes the ``BUFx4`` driver of the block's own budgets,
+which the models leave out.
+
+Port timing
+-----------
 
 ==========================================  ===============  ==============================
 Ports                                       Budget           Reason
@@ -41,15 +124,119 @@ Ports                                       Budget           Reason
 every port in scan shift                    3 ns
 ==========================================  ===============  ==============================
 
-Inputs are timed with a ``BUFx4`` driver. Loads are 4 fF on ``s_axis_*`` and
-10 fF elsewhere.
+The block's own sign-off times its inputs with a ``BUFx4`` driver, and loads
+of 4 fF on ``s_axis_tready`` and 10 fF on every other output.
+
+The tables below give the models' figures at the block's pins, with a 20 ps
+transition on clock and data inputs and the loads above beyond the pins' own
+capacitance. The input stream's inputs are ``s_axis_tvalid``, ``tdata``,
+``tlast`` and ``tuser`` and its output is ``s_axis_tready``. The output
+stream's input is ``m_axis_tready`` and its outputs are ``m_axis_tvalid``,
+``tdata``, ``tlast`` and ``tuser``. Setup and hold are the worst over a
+stream's inputs, and clock to output the latest (Max) and earliest (Min) over
+its outputs.
+
+Left outside is the time that the chip's path may take from the clock edge at
+its registers, balanced as above. For an input it is the period less the setup
+uncertainty, the latency and the setup, and for an output the period less the
+uncertainty and the clock to output beyond the latency. It must be at least
+the budget. The hold margin allows the chip's path no delay, as the budgets'
+minimum of 0 does. It is the latency less the hold and the 8 ps hold
+uncertainty for an input, and the earliest clock to output less the latency
+and the uncertainty for an output.
+
+=============  ======  ==========  =========  =================  ===========  ================
+Inputs of      Corner  Setup (ps)  Hold (ps)  Left outside (ps)  Budget (ps)  Hold margin (ps)
+=============  ======  ==========  =========  =================  ===========  ================
+input stream   SS      64.0        185.7      334.5              285.0        101.8
+input stream   TT      27.6        149.4      440.1              285.0        68.9
+input stream   FF      14.1        129.8      493.0              285.0        49.0
+output stream  SS      249.2       -35.3      659.3              500.0        88.8
+output stream  TT      176.7       -22.3      744.5              500.0        63.1
+output stream  FF      140.2       -15.7      788.8              500.0        48.7
+=============  ======  ==========  =========  =================  ===========  ================
+
+=============  ======  ========  ========  =================  ===========  ================
+Outputs of     Corner  Max (ps)  Min (ps)  Left outside (ps)  Budget (ps)  Hold margin (ps)
+=============  ======  ========  ========  =================  ===========  ================
+input stream   SS      543.4     444.3     446.1              285.0        140.7
+input stream   TT      401.1     336.1     519.2              285.0        101.8
+input stream   FF      318.6     272.5     562.3              285.0        77.6
+output stream  SS      346.5     216.9     685.0              500.0        147.4
+output stream  TT      241.7     152.5     777.0              500.0        95.8
+output stream  FF      182.7     115.2     828.3              500.0        66.3
+=============  ======  ========  ========  =================  ===========  ================
+
+Every stream meets its budget at every corner. The least room is at the input
+stream's inputs at SS, 49.5 ps over the 285 ps budget.
+
+Pins
+----
+
+Signal pins are 24 nm wide and 84 nm deep on the die edge, spread evenly over
+the core's span of each edge. South pins are numbered from west to east and
+west pins from north to south. Positions are the pin centres from the die's
+lower left corner. No signal of the block uses a layer above M7.
+
+=====  ==========  =====  ==================================  ===  ==================
+Edge   Order       Layer  Pins                                Dir  Position (um)
+=====  ==========  =====  ==================================  ===  ==================
+south  1           M5     ``s_axis_tvalid``                   in   x 3.372
+south  2           M5     ``s_axis_tready``                   out  x 5.820
+south  3           M5     ``s_axis_tlast``                    in   x 8.268
+south  4           M5     ``s_axis_tuser``                    in   x 10.716
+south  5 to 68     M5     ``s_axis_tdata[0]`` to ``[63]``     in   x 13.116 to 166.716
+south  69          M5     ``core_clk``                        in   x 169.164
+south  70          M5     ``core_rst_n``                      in   x 171.564
+south  71          M5     ``out_clk``                         in   x 174.012
+south  72          M5     ``out_rst_n``                       in   x 176.460
+south  73 to 136   M5     ``m_axis_tdata[0]`` to ``[63]``     out  x 178.908 to 332.460
+south  137         M5     ``m_axis_tuser``                    out  x 334.908
+south  138         M5     ``m_axis_tlast``                    out  x 337.356
+south  139         M5     ``m_axis_tvalid``                   out  x 339.804
+south  140         M5     ``m_axis_tready``                   in   x 342.204
+west   2k + 1      M4     ``scan_in[k]``, k = 0 to 15         in   y 61.164 to 7.884
+west   2k + 2      M4     ``scan_out[k]``, k = 0 to 15        out  y 59.388 to 4.908
+west   33          M4     ``scan_en``                         in   y 3.084
+=====  ==========  =====  ==================================  ===  ==================
+
+The south pitch is about 2.44 um and the west pitch 1.776 um, so
+``scan_in[k]`` lies at y = 61.164 - 3.552 k um.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 16 for each rail, 1.6 um wide and
+running north to south from y = 2.151 to 229.779 um. ``VSS`` straps are
+centred at x = 7.56 + 21.6 k um and ``VDD`` straps at x = 10.76 + 21.6 k um
+(k = 0 to 15). The chip's grid must land on them. The block's grid ends in
+these straps:
+
+=====  ==========  ========  =======  ==========================================
+Layer  Direction   Width     Pitch    Use
+=====  ==========  ========  =======  ==========================================
+M9     vertical    1.6 um    21.6 um  supply pins, one ``VSS`` and one ``VDD``
+                                      strap in each pitch
+M8     horizontal  1.6 um    21.6 um  obstructed in the abstract
+M7     vertical    0.544 um  10.8 um
+=====  ==========  ========  =======  ==========================================
+
+The static drop is 1.87% on ``VDD`` (13.1 mV) and 1.74% on ``VSS`` against
+the block's limit of 3% per rail (run 008). It was judged at 178.6 mW,
+sign-off's workload at TT, of which 148.4 mW is in the memories (their Liberty
+power plus the specification's figures), with the supply fed along every M9
+strap. A drop in the chip's grid above the pins adds to it, so the chip's
+budget must leave room for it. The chip's grid joins the block only through
+the M9 straps. M8 over the block holds the block's own straps, and no chip
+signal may be routed over the block, since its timing was signed off without
+wires above M7.
 
 Resets
 ------
 
 ``core_rst_n`` and ``out_rst_n`` are active low and asynchronous. Each must be
 held low for at least 4 cycles of each running clock (4 ns in functional
-mode, 400 ns in scan shift). Shorter pulses down to 50 ps were seen to work in
+mode, 40 ns in scan shift). Shorter pulses down to 50 ps were seen to work in
 simulation, but only the stated length is supported.
 
 * Under ``core_rst_n`` alone ``s_axis_tready`` falls at the assertion and
@@ -63,30 +250,42 @@ simulation, but only the stated length is supported.
 * When both resets are asserted together no abort word is sent, and the
   receiver starts from an empty state.
 
-Pins
-----
-
-All stream, clock and reset pins are on the south edge, in this order from
-the west corner: input handshake (``s_axis_tvalid``, ``s_axis_tready``,
-``s_axis_tlast``, ``s_axis_tuser``), ``s_axis_tdata[0]`` to ``[63]``, then
-``core_clk``, ``core_rst_n``, ``out_clk``, ``out_rst_n``,
-``m_axis_tdata[0]`` to ``[63]``, then the output handshake (``m_axis_tuser``,
-``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``). The scan ports are on
-the west edge. South pins are on M5 and west pins on M4, and no signal of the
-block uses a layer above M7.
-
-Power
------
-
-The block's supply pins (``VDD``, ``VSS``) are its M9 straps. M8 and M9 carry
-power only, so the chip's grid can cross the block on those layers. The static
-IR-drop limit of 3% per rail is the block's own share. A drop in the chip's
-grid above the M9 pins adds to it, so the chip budget must leave room for it.
-
 Configuration after reset
 -------------------------
 
 After reset every built engine is enabled and the stream ID is 0. Two engines
-are built (``ENGINES`` = 2), so enable bits 2 and 3 are ignored, and a
-configuration that enables only engines 2 or 3 is rejected with a
-configuration error status.
+are built, so enable bits 2 and 3 are ignored, and a configuration that
+enables only engines 2 or 3 is rejected with a configuration error status.
+
+Scan
+----
+
+Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The
+synchronizer flip-flops are not scanned.
+
+=========  =========  ==========================================================
+Chains     Flops      Contents
+=========  =========  ==========================================================
+0 to 14    1,429 or   ``core_clk`` flops (1,430 in chains 3, 7 and 11)
+           1,430
+15         1,430      1,337 ``core_clk`` flops, the lockup latch
+                      ``scan_lockup_15``, then the 93 ``out_clk`` flops of the
+                      output side
+=========  =========  ==========================================================
+
+The lockup latch (``DLLx1``) stands between the last ``core_clk`` flop and
+the first ``out_clk`` flop, so that the shift across the two clock trees has
+no hold race. In scan shift ``scan_en`` is 1 and both clocks come from the
+tester at 100 MHz in phase, so paths between them are timed as synchronous.
+Every port then has a budget of 3 ns. These constraints are
+``bse_shift.sdc``.
+
+Estimates
+---------
+
+The memories have only a typical Liberty view, which serves every corner with
+a 10% derate. Every figure that involves a memory is therefore an estimate.
+This holds for the power and the static drop, for the models' internal paths
+through the memories and for their minimum period. No stream port reaches a
+memory without a register between, so the port timing tables do not rest on
+the memories' views.
