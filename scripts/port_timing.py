@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-# ports of each stream; budgets, periods, uncertainties and loads are read from the resolved SDC
+# ports of each stream, whose budgets, periods, uncertainties and loads come from the resolved SDC
 STREAMS = [
     ("input stream", "core_clk", r"s_axis_t(valid|data\[\d+\]|last|user)", r"s_axis_tready"),
     ("output stream", "out_clk", r"m_axis_tready", r"m_axis_t(valid|data\[\d+\]|last|user)"),
