@@ -6,9 +6,8 @@ shares ``core_clk`` and abuts the block on its south edge, and the stream DMA,
 which is reached across a routing channel on ``out_clk``. Two engines are built
 (``ENGINES`` = 2), which gives 0.39 GB/s on 32 KiB blocks.
 
-The figures below come from the views of the layout at commit a2d46cd (run
-008). They will be refreshed from the final layout, as described under
-Hand-off views.
+The figures below come from the views of the layout of commit ba4b26c (run
+010), refreshed as described under Hand-off views.
 
 Hand-off views
 --------------
@@ -51,16 +50,16 @@ by ``python3 scripts/port_timing.py``, whose output they are.
 The abstract obstructs M1 to M7 over the whole block and M8 and M9 over the
 block's own straps. The resolved constraints need no file outside the views.
 Each port budget in them refers to the register clock pin nearest the mean
-clock arrival at SS (``g_engine[0].u_engine.u_mtf.match[66]`` for
-``core_clk``, ``u_fifo.output_word[51]`` for ``out_clk``). Sign-off chooses
-that register at each corner, so at FF the worst functional setup slack reads
-2.9 ps lower with the resolved file than with the original.
+clock arrival at SS (``g_engine[1].u_engine.u_mtf.list[490]`` for
+``core_clk``, ``u_fifo.output_word[62]`` for ``out_clk``). Sign-off chooses
+that register at each corner, so at TT and FF the resolved file can read a
+few picoseconds from sign-off's figures.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
 wires. They differ only in the last digits of some coupling capacitances.
 
-The routed netlist holds 108,332 standard cells (83.2% RVT, 10.7% LVT and
-6.1% SLVT), 113,273 fill, tap and decap cells and 22 memories, and no cell
+The routed netlist holds 105,912 standard cells (80.0% RVT, 10.5% LVT and
+9.5% SLVT), 130,378 fill, tap and decap cells and 22 memories, and no cell
 that the yield-approved list removes.
 
 Timing models
@@ -94,19 +93,19 @@ at the clock pin.
 ============  ======  ========  ========  ===============
 Clock         Corner  Min (ps)  Max (ps)  Balance to (ps)
 ============  ======  ========  ========  ===============
-``core_clk``  SS      278.7     312.4     295.5
-``core_clk``  TT      214.3     238.3     226.3
-``core_clk``  FF      176.6     197.2     186.9
-``out_clk``   SS      59.0      64.0      61.5
-``out_clk``   TT      46.7      50.8      48.7
-``out_clk``   FF      39.1      42.9      41.0
+``core_clk``  SS      275.1     315.6     295.3
+``core_clk``  TT      205.5     236.9     221.2
+``core_clk``  FF      165.1     194.9     180.0
+``out_clk``   SS      58.9      63.7      61.3
+``out_clk``   TT      46.3      50.5      48.4
+``out_clk``   FF      38.7      42.4      40.5
 ============  ======  ========  ========  ===============
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip's registers on each clock must be balanced to the midpoint of the
-insertion (Balance to). Sign-off's mean latency of 323 ps at SS is about 30 ps
-larger, because it includes the ``BUFx4`` driver of the block's own budgets,
-which the models leave out.
+insertion (Balance to). Sign-off's mean latency of 303 ps at SS (run 010) is
+8 ps larger, because it includes the ``BUFx4`` driver of the block's own
+budgets, which the models leave out.
 
 Port timing
 -----------
@@ -148,27 +147,27 @@ and the uncertainty for an output.
 =============  ======  ==========  =========  =================  ===========  ================
 Inputs of      Corner  Setup (ps)  Hold (ps)  Left outside (ps)  Budget (ps)  Hold margin (ps)
 =============  ======  ==========  =========  =================  ===========  ================
-input stream   SS      64.0        185.7      334.5              285.0        101.8
-input stream   TT      27.6        149.4      440.1              285.0        68.9
-input stream   FF      14.1        129.8      493.0              285.0        49.0
-output stream  SS      249.2       -35.3      659.3              500.0        88.8
-output stream  TT      176.7       -22.3      744.5              500.0        63.1
-output stream  FF      140.2       -15.7      788.8              500.0        48.7
+input stream   SS      53.7        244.2      344.9              285.0        43.1
+input stream   TT      28.2        182.9      444.5              285.0        30.3
+input stream   FF      21.3        149.4      492.7              285.0        22.6
+output stream  SS      263.1       -53.0      645.6              500.0        106.3
+output stream  TT      184.9       -32.3      736.7              500.0        72.7
+output stream  FF      142.5       -24.2      787.0              500.0        56.7
 =============  ======  ==========  =========  =================  ===========  ================
 
 =============  ======  ========  ========  =================  ===========  ================
 Outputs of     Corner  Max (ps)  Min (ps)  Left outside (ps)  Budget (ps)  Hold margin (ps)
 =============  ======  ========  ========  =================  ===========  ================
-input stream   SS      543.4     444.3     446.1              285.0        140.7
-input stream   TT      401.1     336.1     519.2              285.0        101.8
-input stream   FF      318.6     272.5     562.3              285.0        77.6
-output stream  SS      346.5     216.9     685.0              500.0        147.4
-output stream  TT      241.7     152.5     777.0              500.0        95.8
-output stream  FF      182.7     115.2     828.3              500.0        66.3
+input stream   SS      553.6     445.3     435.8              285.0        142.0
+input stream   TT      397.9     331.8     517.3              285.0        102.6
+input stream   FF      311.3     265.9     562.7              285.0        77.9
+output stream  SS      354.8     219.9     676.5              500.0        150.5
+output stream  TT      239.8     154.6     778.6              500.0        98.2
+output stream  FF      175.0     116.8     835.5              500.0        68.2
 =============  ======  ========  ========  =================  ===========  ================
 
 Every stream meets its budget at every corner. The least room is at the input
-stream's inputs at SS, 49.5 ps over the 285 ps budget.
+stream's inputs at SS, 59.9 ps over the 285 ps budget.
 
 Pins
 ----
@@ -221,8 +220,8 @@ M8     horizontal  1.6 um    21.6 um  obstructed in the abstract
 M7     vertical    0.544 um  10.8 um
 =====  ==========  ========  =======  ==========================================
 
-The static drop is 1.87% on ``VDD`` (13.1 mV) and 1.74% on ``VSS`` against
-the block's limit of 3% per rail (run 008). It was judged at 178.6 mW,
+The static drop is 1.89% on ``VDD`` (13.2 mV) and 1.65% on ``VSS`` against
+the block's limit of 3% per rail (run 010). It was judged at 178.7 mW,
 sign-off's workload at TT, of which 148.4 mW is in the memories (their Liberty
 power plus the specification's figures), with the supply fed along every M9
 strap. A drop in the chip's grid above the pins adds to it, so the chip's
