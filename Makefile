@@ -238,10 +238,10 @@ ci:
 	$(MAKE) scan-check
 	$(MAKE) equivalence
 
-# the whole sign-off run on the final layout, then the project's own checks; outside CI, since it
+# the views, the whole sign-off run on the final layout, then the project's own checks; outside CI, since it
 # took 61 minutes and about 15 GB at four jobs (run 008); SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run signoff/bse.toml --out build/signoff/bse -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
