@@ -62,7 +62,7 @@ their plusargs (``test=NAME``).
      - four-state reset simulation (``tests/reset_x_tb.sv``, ``make reset-check``);
        sign-off's gate-level runs of every bench case on the synthesized and
        routed netlists, each from three random starts and from all ones,
-       ``test=random_start`` among them (run 008)
+       ``test=random_start`` among them (runs 008 and 011)
    * - R7
      - ``core_rst_n`` falls just before an edge while valid and the registered
        ready are 1, so the front end counts a beat that is lost.

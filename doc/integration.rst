@@ -103,7 +103,7 @@ Clock         Corner  Min (ps)  Max (ps)  Balance to (ps)
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip's registers on each clock must be balanced to the midpoint of the
-insertion (Balance to). Sign-off's mean latency of 303 ps at SS (run 010) is
+insertion (Balance to). Sign-off's mean latency of 303 ps at SS (run 011) is
 8 ps larger, because it includes the ``BUFx4`` driver of the block's own
 budgets, which the models leave out.
 
@@ -221,7 +221,7 @@ M7     vertical    0.544 um  10.8 um
 =====  ==========  ========  =======  ==========================================
 
 The static drop is 1.89% on ``VDD`` (13.2 mV) and 1.65% on ``VSS`` against
-the block's limit of 3% per rail (run 010). It was judged at 178.7 mW,
+the block's limit of 3% per rail (run 011). It was judged at 178.7 mW,
 sign-off's workload at TT, of which 148.4 mW is in the memories (their Liberty
 power plus the specification's figures), with the supply fed along every M9
 strap. A drop in the chip's grid above the pins adds to it, so the chip's

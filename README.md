@@ -11,9 +11,10 @@ second 64-bit AXI4-Stream through an asynchronous FIFO. It is one flat block,
 ![routed bse](doc/images/bse_layout.png)
 
 The block is routed, scanned and streamed to GDS at full size, and the whole
-sign-off run on it, in both modes at SS, TT and FF, ends in `SIGNOFF PASS`.
-The figures below come from commit a2d46cd (run 008 in `runs/runs.csv`); the
-later commits change checks and documents only, not the layout.
+sign-off run on it, in both modes at SS, TT and FF, ends in `SIGNOFF PASS`
+from a clean checkout. The figures below come from commit cef699d (run 011 in
+`runs/runs.csv`, recorded in `runs/signoff.csv`); the later commits change
+documents and records only, not the layout.
 
 RTL freeze is declared at tag `rtl-freeze`. The frozen outline is the one that
 62% utilization gave at the first two-engine synthesis (run 003): core
@@ -24,42 +25,53 @@ changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| block time, 32 KiB block | at most 236,608 cycles | 222,113 (`FIGURE block_cycles`) | 008, bench `test=workload` | met |
-| engines, cells | 2 to 4 engines, about 88,000 cells | 2 engines, 92,551 synthesized cells | 001, 008 | met (see runs/001) |
-| setup, both modes, SS TT FF, extracted, 5% OCV | no negative slack | +25.9 ps (func, SS) | 008 | met |
-| hold, both modes, SS TT FF | no negative slack | +10.5 ps (FF) | 008 | met |
-| clocks | port registers within 5% or 30 ps of the mean, slew at most 60 ps at TT | port skew 8.2 ps, skew 20.5 ps, latency 323 ps at SS, slew 32.8 ps | 008 | met |
-| outline | 3:2, long edge south, 62% at first synthesis | frozen core 341.28 x 227.61 um; 65.7% routed | 003, 008 | met, frozen |
-| routing | signals on M1 to M7, M8 and M9 power only, clean router | M2 to M7, 0 router violations, 733,651 um of wire | 008, `make check-layout` | met |
-| global route overflow | none before detailed routing | 309 tracks over the 25% routing reserve on 309 gcell edges, none over the full capacity | 007, 008 | open |
-| DRC, LVS | sign-off decks | pass, no marker beyond a stock block's | 008 | met |
-| static IR drop | at most 3% per rail | 1.87% VDD, 1.74% VSS at 178.6 mW | 007, 008 | met |
-| removed cells, SLVT share | none, at most 28% | none, 6.1% SLVT in the routed netlist | 008, `make check-layout` | met |
-| scan | 16 chains within 5%, shift through every chain | 1,429 to 1,430 flops, shift passes on the routed netlist | 008, `make scan-check` | met |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass; 99.7% and 99.2%; 28 of 30 and 18 of 20 | 008 | met (4 survivors) |
-| gate-level simulation | every run on both netlists | pass | 008 | met |
-| equivalence, routed netlist to RTL | proved | EQUIVALENT with `scan_en` held at 0 | `make equivalence` | met |
-| no control output unknown after each reset | four-state simulation from an unknown start | passes | `make reset-check` | met |
+| block time, 32 KiB block | at most 236,608 cycles | 222,113 (`FIGURE block_cycles`) | 011, bench `test=workload` | met |
+| engines, cells | 2 to 4 engines, about 88,000 cells | 2 engines, 92,551 synthesized cells | 001, 011 | met (see runs/001) |
+| setup, both modes, SS TT FF, extracted, 5% OCV | no negative slack | +36.6 ps (func, SS) | 011 | met |
+| hold, both modes, SS TT FF | no negative slack | +7.9 ps (FF) | 011 | met |
+| clocks | port registers within 5% or 30 ps of the mean, slew at most 60 ps at TT | port skew 11.3 ps, skew 27.9 ps, latency 303 ps at SS, slew 34.5 ps | 011 | met |
+| outline | 3:2, long edge south, 62% at first synthesis | frozen core 341.28 x 227.61 um, die area 80,155 um2; 65.6% routed | 003, 011 | met, frozen |
+| routing | signals on M1 to M7, M8 and M9 power only, clean router | M2 to M7, 0 router violations, 684,472 um of wire | 011, `make check-layout` | met |
+| global route overflow | none before detailed routing | none over the 25% routing reserve, first route and repair | 010, 011, `make check-layout` | met |
+| DRC, LVS | sign-off decks | pass, no marker beyond a stock block's | 011 | met |
+| static IR drop | at most 3% per rail | 1.89% VDD, 1.65% VSS at 178.7 mW | 011 | met |
+| removed cells, SLVT share | none, at most 28% | none, 9.5% SLVT in the routed netlist | 011, `make check-layout` | met |
+| scan | 16 chains within 5%, shift through every chain | 1,429 to 1,430 flops, shift passes on the routed netlist | 011, `make scan-check` | met |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass; 99.7% and 99.2%; 28 of 30 and 18 of 20 | 011 | met (4 survivors) |
+| gate-level simulation | every run on both netlists | pass, from three random starts and all ones | 011 | met |
+| equivalence, routed netlist to RTL | proved | EQUIVALENT with `scan_en` held at 0 | 011, `make equivalence` | met |
+| no control output unknown after each reset | four-state simulation from an unknown start | passes | 011, `make reset-check` | met |
+| hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC, GDS, cell audit | built by `make views`; committed abstract and models equal the rebuilt ones | 011 | met |
+
+Sign-off reports some checks as not applicable, with these reasons (run 011):
+`frozen`, "the configuration freezes nothing" (no ECO on a frozen database);
+`antenna`, "the kit has no antenna rules"; `levels`, "no macro is a hardened
+block with a gds and no netlist" (the design is flat and the memories have
+models); `faults`, "no [[fault]] is listed for this run"; and `record`, "14
+figures were written to runs/signoff.csv, not compared", in a run with
+`--record`. A checkout with no lock folder beside it also gets `lock` as not
+applicable. In run 008 `rebuilt` was not applicable ("no [[rebuilt]] view is
+listed"); the abstract and the three models are now compared.
+
+The slack of each path class, the three known risks among them, is in
+`runs/011-closure-signoff.rst`: the move-to-front loop closes with +70.5 ps
+at SS and the count update with its bypass with +68.9 ps, and the congestion
+at the memories is gone (`runs/009-logic-channels.rst`).
 
 ## What is open
 
-- Global routing ends with 309 tracks over the 25% routing reserve, all
-  over the stacks of count memories, where only M6 runs east to west and the
-  code memory's read data crosses to its registers. No edge is over its full
-  capacity and detailed routing is clean, but the target of no overflow is not
-  met. The fix is in the floorplan: room for those registers west of the
-  stack, or the code memory turned to face them.
-- Four mutants survive within the bars (runs/002 and the notes of run 008):
-  the emitter's clock-hold counter bit and the move-to-front clock gate held
-  on, which change only the clock gating and which the bench cannot see at
-  the ports, and two selector conditions (`replay_last`, `fetch_on`) that
-  were traced to no output. Signoff's proof left all four undecided.
+- Four mutants survive within the bars. The emitter's clock-hold counter bit
+  and the move-to-front clock gate held on change only the clock gating,
+  which the bench cannot see at the ports. The two selector conditions
+  (`replay_last`, `fetch_on`) were worked through cycle by cycle and traced
+  in simulation, and neither changes a port under any input sequence
+  (runs/011). Sign-off's proof left all four undecided.
 - Only two engines are built, because the full design with four came to
   192,852 cells. The sustained rate is therefore 0.39 GB/s on 32 KiB blocks.
 - Macro timing and power rest on the kit's typical-only Liberty of the
   memories, so every figure that involves a macro is an estimate. The
   specification's IR figures for the memories are added to that Liberty's own
-  power (148.4 of the 178.6 mW), so the drop is judged on more than the
+  power (148.4 of the 178.7 mW), so the drop is judged on more than the
   specification's memory power.
 - The sign-off `rtl` proof leaves 2 of 70,883 compare points to random
   cycles, and DRC ran on 168 of the die's 840 windows.
@@ -80,10 +92,14 @@ to GDS, the sign-off command's routing and slack checks on the routed layout
 sign-off run, the scan shift through every chain and the equivalence proof of
 the routed netlist. It takes about 25 minutes.
 
-`make signoff` rebuilds what has changed up to the GDS, then runs the whole
-sign-off command and the project's own checks; it takes about an hour and is
-not part of CI. `make views` writes the hand-off views (see
-`doc/integration.rst`). Each stage saves its database in `build/bse/` and
+`make signoff` rebuilds what has changed up to the GDS and the views, then
+runs the whole sign-off command and the project's own checks; it took 72
+minutes from a clean checkout (run 011) and is not part of CI, and
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` writes the
+hand-off views (see `doc/integration.rst`), and `make commit-views` copies
+the abstract and the models to `views/`. `make path-classes` gives the worst
+slack of each path class at sign-off's parasitics, and `make congestion-map`
+draws the global route's demand. Each stage saves its database in `build/bse/` and
 reruns only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command, which is the sign-off of
