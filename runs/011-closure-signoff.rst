@@ -129,14 +129,16 @@ hold, shift FF              not timed    +7.9 ps         +7.9 ps
 
 The flow's figure comes from its last repair round, with both corners
 loaded, the scan enable free and its own extraction. The path-class script
-and sign-off time the same path at SS and differ by 3.5 ps only in the
-register from which the port budgets count, which the sign-off command's
-constraint helper picks by a different rule in the layout tool's timer. On
-run 008's layout the flow's remaining gap to sign-off was split into about
-8 ps from the layout tool's joint switching of a gate's inputs (which the
-path-class script turns off), 2.8 ps from the reference register with two
-corners loaded and 2.7 ps from the flow's own extraction. The flow therefore
-reads setup about 10 ps pessimistic and hold within 0.5 ps.
+and sign-off time the same worst path at SS and differ by 3.5 ps. On run
+008's layout the same kind of gap (3.7 ps) was traced to the register from
+which the port budgets count, which the sign-off command's SDC procedure
+picks by a different rule in the layout tool's timer: OpenROAD's own timer,
+given the same SPEF and SDC, gave sign-off's figure exactly. There the
+flow's gap to sign-off split into about 8 ps from the layout tool's joint
+switching of a gate's inputs (which the path-class script turns off), 2.8 ps
+from the reference register with two corners loaded and 2.7 ps from the
+flow's own extraction. The flow therefore reads setup about 10 ps
+pessimistic and hold within 0.5 ps.
 
 Surviving mutants
 -----------------
