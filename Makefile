@@ -239,7 +239,8 @@ ci:
 	$(MAKE) equivalence
 
 # the views, the whole sign-off run on the final layout, then the project's own checks; outside CI, since it
-# took 61 minutes and about 15 GB at four jobs (run 008); SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# took 72 minutes from a clean checkout and about 15 GB at four jobs (run 011); SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	@status=0; \

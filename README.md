@@ -90,7 +90,7 @@ to GDS, the sign-off command's routing and slack checks on the routed layout
 (an unrouted net, a router rule violation or negative slack fails it unless
 `signoff/pending` lists it), the floorplan, layout and cell checks, the early
 sign-off run, the scan shift through every chain and the equivalence proof of
-the routed netlist. It takes about 25 minutes.
+the routed netlist. It takes 25 to 30 minutes.
 
 `make signoff` rebuilds what has changed up to the GDS and the views, then
 runs the whole sign-off command and the project's own checks; it took 72
