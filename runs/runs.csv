@@ -10,3 +10,4 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 009,working tree before ba4b26c,2,global route,0.0,0.0,11.2,1 over reserve / 0 over capacity,,92551,50940,count memories face a logic channel on the band side (10.2 um) and codes and workspace a second one (5.7 um); 2 tracks at the first route
 010,ba4b26c,2,routed,0.0,0.0,7.9,0 over reserve / 0 over capacity,0,92551,50982,channels of 10.74 and 5.16 um; sign-off subset passes: setup +36.6 ps at SS and hold +7.9 ps at FF extracted; drop 1.89%
 011,cef699d,2,sign-off (routed),0.0,0.0,7.9,0 over reserve / 0 over capacity,0,92551,50982,clean checkout make signoff with --record: SIGNOFF PASS; setup +36.6 ps at SS and hold +7.9 ps at FF; drop 1.89%; power 178.7 mW; 105912 placed cells; utilization 65.6%
+012,18d8b3a (layout of cef699d),2,release,0.0,0.0,7.9,0 over reserve / 0 over capacity,0,92551,50982,signoff --release after make views on run 011's clean checkout: SIGNOFF PASS with 30 passed; lock rebuilt and record pass
