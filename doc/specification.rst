@@ -157,9 +157,10 @@ scatter                     264          each symbol's weight to its sorted posi
 merge                       519          two cycles a node, leaves streamed from the workspace,
                                          new nodes in an 8-entry queue that overflows into
                                          addresses 64 to 127 of the histogram macro
-levels, limit, fill         84 + 275     leaf counts per level, the limit loop one step a cycle,
-                                         the length thresholds, then each lane rewritten from
-                                         position to length
+levels, limit, bases, fill  84 + 275     leaf counts per level, the limit loop one step a cycle,
+                                         the length thresholds and each length's first code
+                                         (written to the codes memory), then each lane rewritten
+                                         from position to length
 final sweep                 263          the 256 lengths words written, slots 0 to 5 cleared
 ==========================  ===========  ========================================================
 
@@ -167,10 +168,71 @@ The histogram of a table runs during the merge of the one before, and its
 levels, limit and fill during the next table's scatter and merge, so a table
 costs about 785 cycles. A rebuild of six tables took 5,597 to 5,653 cycles
 over 1,209 unit-test cases, and at most 5,864 cycles with the limit loop at its
-ceiling of 257 steps, against the budget of 8,800. The canonical codes take
-262 cycles, one sweep over the 256 lengths words that serves all six tables.
-The 5,864-cycle bound assumes that the merge never waits for a node after its
-first five cycles, which was measured in every test and is not proved.
+ceiling of 257 steps, against the budget of 7,900. The 5,864-cycle bound
+assumes that the merge never waits for a node after its first five cycles,
+which was measured in every test and is not proved.
+
+Code assignment
+~~~~~~~~~~~~~~~
+
+Codes are assigned one table at a time, after the fourth rebuild, with one
+set of 17 next-code registers (17 bits each) that the six tables share.
+
+The first code of each length comes from the bound step of the build, which
+walks the lengths from 1 to 17 with the running code. At length *n* of table
+*t* it writes codes word 17\ *t* + *n* - 1 with that first code in bits 118
+to 102 and zeros elsewhere. The codes memory serves nothing else during a
+build, and every build writes all 102 words, so the fourth build's values are
+the ones used. Bits 127 to 102 of a codes word are otherwise unused.
+
+For each table the code phase then runs three steps.
+
+======================  ===========  ========================================================
+Step (one table)        Cycles       Work
+======================  ===========  ========================================================
+load                    20           the 17 first codes read from bits 118 to 102 of words
+                                     17\ *t* to 17\ *t* + 16 into the next-code registers
+RUNA and RUNB           2            lengths from flip-flops, codes to flip-flops
+symbols 2 to 257        514          one symbol every two cycles: the lengths word and the
+                                     codes word of the symbol are read together, and three
+                                     cycles later the codes word is written back with lane
+                                     *t* replaced by the next code of the symbol's length
+======================  ===========  ========================================================
+
+Reads are issued on even cycles of the symbol step and writes on odd ones, so
+the single port of the codes memory is never asked twice in a cycle. The code
+of symbol *v* is taken, and its length's register incremented, in the cycle
+of its write. The next symbol's code is taken two cycles later, so no bypass
+is needed for two symbols of the same length. No word is read between its
+read and its write, because each word is touched once per table. The
+write-back keeps bits 127 to 102 as read, so the first codes of later tables
+survive, and the pass of table 5 writes them as zeros, which leaves the codes
+memory in the layout given under Lengths and codes. The load of table *t* + 1
+starts after the last write of table *t*, and reads only bits that the
+write-backs keep.
+
+The code phase takes 3,224 cycles for every block, against 262 when the
+six tables were assigned together with 102 registers. The 2,962 added cycles
+come out of the rebuild budget. No builder step depends on the block's
+length, because every table has 258 leaves, so the worst 32 KiB block costs
+the builder at most 4 x 5,864 + 3,224 = 26,680 cycles, the same as any block.
+
+State in flip-flops
+~~~~~~~~~~~~~~~~~~~
+
+The workspace holds only the weights of one table in sorted order, from the
+scatter until the merge has read them. The sort buckets (59 counters of 9
+bits), the leaf and node queue heads, the
+level counts and the length thresholds stay in flip-flops. Each bucket update
+is a read-modify-write, and the workspace has one port and no write mask. A
+table's histogram and scatter would need at least four workspace accesses per
+symbol (two for the bucket, one for the weight, and a read before each write
+that shares a word with a bucket), against one now, and the histogram could
+no longer run beside the previous table's merge, because the merge keeps all
+256 workspace words busy. That adds about 1,400 cycles to each of the 24
+table builds of a block, or about 33,000 cycles, which the block budget
+cannot hold. The level counts and thresholds are used while the next table's
+weights fill the workspace, and the queue heads are compared every cycle.
 
 Emission
 ~~~~~~~~
@@ -247,7 +309,8 @@ Address *v* - 2 of the lengths macro holds the six 5-bit lengths of symbol *v*
 (table *t* in bits 5\ *t* + 4 to 5\ *t*), so the selector reads all six costs
 of a symbol in one access. Address *v* - 2 of the codes macro holds the six
 17-bit codes of symbol *v* (table *t* in bits 17\ *t* + 16 to 17\ *t*, right
-aligned). Lengths and codes of RUNA and RUNB are flip-flops.
+aligned), and bits 127 to 102 are zero once the codes are assigned. Lengths
+and codes of RUNA and RUNB are flip-flops.
 
 Cycle budget
 ------------
@@ -258,12 +321,14 @@ Phase                       Cycles for *n* bytes         Notes
 move-to-front, zero-run     *n*                         one byte per cycle, histogram counted on the way
 initial tables              at most 600                 partition of the histogram
 four selection passes       4\ *n* + at most 500        one symbol per cycle, counts per table
-four rebuilds               at most 4 x 8,800           six tables of 258 leaves each
-codes and emission          *n* + at most 3,700         canonical codes, header, selectors, lengths, data
+four rebuilds               at most 4 x 7,900           six tables of 258 leaves each
+canonical codes             at most 3,300               one table at a time
+emission                    *n* + at most 3,700         header, selectors, lengths, data
 ==========================  ==========================  ==============================================
 
-A block therefore takes at most 6\ *n* + 40,000 cycles of engine time, or
-236,608 cycles for 32,768 bytes. Four engines would sustain
+The rows add up to 6\ *n* + 39,700, so a block takes at most
+6\ *n* + 40,000 cycles of engine time, or 236,608 cycles for 32,768 bytes.
+Four engines would sustain
 4 x 32,768 B x 1.4 GHz / 236,608 = 0.776 GB/s, and the two that are built
 sustain 0.388 GB/s. The input stream is busy for
 *n* cycles of each block, so four engines occupy it for 4\ *n* of every
