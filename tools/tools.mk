@@ -33,3 +33,8 @@ RESET_CHECK = poppy sim $(RTL) sim/macros/*.v sim/cells/*.v tests/reset_x_tb.sv 
 SCAN_SHIFT_MODELS = $(foreach file,$(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v,-v $(file))
 SCAN_SHIFT_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --top scan_shift_tb \
     $(abspath $(wildcard sim/cells/*.v sim/macros/*.v)) $(SCAN_SHIFT_MODELS)
+
+# code-builder unit testbench, one simulation per vector set
+BUILDER_UNIT_FILES = rtl/bse_code_builder.sv rtl/bse_sram_256x64.sv rtl/bse_sram_256x32.sv rtl/bse_sram_256x128.sv \
+    rtl/bse_sram_128x64.sv sim/macros/*.v tests/unit/builder_tb.sv
+BUILDER_UNIT_SIM = poppy sim $(BUILDER_UNIT_FILES) --top builder_tb
