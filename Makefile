@@ -84,6 +84,21 @@ reset-check:
 	@grep -q "RESET CHECK PASS" $(BUILD)/reset_check.log || (tail -20 $(BUILD)/reset_check.log; exit 1)
 	@tail -1 $(BUILD)/reset_check.log
 
+# code-builder unit testbench: eight seeded sets of 150 cases (lengths, codes, cycles, cleared slots)
+BUILDER_SEEDS := 11 12 13 14 15 16 17 18
+unit-builder:
+	@mkdir -p build/unit/builder
+	@for seed in $(BUILDER_SEEDS); do \
+	    ( python3 tests/unit/builder_vectors.py build/unit/builder/set$$seed $$seed 150 > build/unit/builder/set$$seed.gen 2>&1 && \
+	      $(BUILDER_UNIT_SIM) --seed $$seed +vectors=build/unit/builder/set$$seed > build/unit/builder/set$$seed.log 2>&1; \
+	      echo $$? > build/unit/builder/set$$seed.status ) & \
+	done; wait
+	@status=0; for seed in $(BUILDER_SEEDS); do \
+	    tail -2 build/unit/builder/set$$seed.log | head -1; \
+	    if [ "$$(cat build/unit/builder/set$$seed.status)" != 0 ] || ! grep -q "builder: PASS" build/unit/builder/set$$seed.log; then \
+	        echo "builder set $$seed failed (see build/unit/builder/set$$seed.log)"; status=1; fi; \
+	done; exit $$status
+
 # the README's picture, drawn from the final DEF at about 0.55 um a pixel
 picture: $(BUILD)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen BSE_PICTURE_DEF=$< BSE_PICTURE=$(abspath doc/images/bse_layout.png) BSE_PICTURE_RESOLUTION=0.55 \
@@ -225,6 +240,7 @@ equivalence: $(BUILD)/eq/pass
 # the floorplan, layout and cell checks, the early run, the scan shift and the equivalence proof
 ci:
 	python3 -m unittest discover -s model
+	$(MAKE) unit-builder
 	python3 scripts/check_macro_pins.py
 	$(MAKE) reset-check
 	$(MAKE) lib

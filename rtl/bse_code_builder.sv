@@ -36,7 +36,6 @@ module bse_code_builder (
   localparam logic [8:0] STREAM_END = 9'd263;
   localparam logic [8:0] FILL_END = 9'd262;
   localparam logic [8:0] SWEEP_END = 9'd262;
-  localparam logic [8:0] CODES_END = 9'd259;
   localparam logic [8:0] SWEEP_LAST_WRITE = 9'd261;
 
   // progress of the build, counted in tables
@@ -781,91 +780,164 @@ module bse_code_builder (
   assign ab_len_symbol = fill_stage2_symbol[0];
   assign ab_len_value = fill_length;
 
-  // next code of each table and length, n bits for length n
-  typedef enum logic [0:0] {
+  // first code of each length, kept in the codes memory's spare bits during the build
+  logic        base_write;
+  logic [7:0]  base_addr;
+  logic [16:0] base_mask;
+
+  assign base_write = (level_state == LEVEL_BOUND);
+  assign base_mask = ~(17'h1ffff << bound_index);
+
+  always_comb begin
+    base_addr = 8'(bound_index) - 8'd1;
+    for (int t = 1; t < 6; t++) begin
+      if (level_table == 3'(t)) begin
+        base_addr = 8'(17 * t) + 8'(bound_index) - 8'd1;
+      end
+    end
+  end
+
+  // code assignment, one table at a time with one set of next codes
+  typedef enum logic [1:0] {
     CODES_IDLE,
-    CODES_RUN
+    CODES_LOAD,
+    CODES_RUNS,
+    CODES_SYMBOLS
   } codes_state_t;
 
-  codes_state_t           codes_state;
-  logic [8:0]             codes_index;
-  logic                   codes_take;
-  logic                   codes_early;
-  logic                   codes_valid;
-  logic [8:0]             codes_symbol;
-  logic [5:0][4:0]        codes_length;
-  logic [5:0][16:0]       codes_value;
-  logic [5:0][17:1][16:0] code_next;
+  localparam logic [9:0] LOAD_END = 10'd19;
+  localparam logic [9:0] SYMBOLS_END = 10'd513;
 
-  assign codes_take = (codes_state == CODES_RUN) && (codes_index >= 9'd1) && (codes_index <= 9'd258);
-  assign codes_early = (codes_index <= 9'd2);
+  codes_state_t      codes_state;
+  logic [2:0]        codes_table;
+  logic [9:0]        codes_index;
+  logic              codes_read;
+  logic              codes_write;
+  logic              codes_take;
+  logic [7:0]        codes_read_addr;
+  logic [7:0]        codes_write_addr;
+  logic [7:0]        codes_load_addr;
+  logic [4:0]        codes_length;
+  logic [16:0]       codes_value;
+  logic [16:0]       codes_mask;
+  logic [127:0]      codes_word;
+  logic [17:1][16:0] code_next;
+
+  assign codes_read = (codes_state == CODES_SYMBOLS) && !codes_index[0] && (codes_index <= 10'd510);
+  assign codes_write = (codes_state == CODES_SYMBOLS) && codes_index[0] && (codes_index >= 10'd3);
+  assign codes_take = codes_write || (codes_state == CODES_RUNS);
+  assign codes_read_addr = codes_index[8:1];
+  assign codes_write_addr = 8'((codes_index - 10'd3) >> 1);
+  assign codes_mask = ~(17'h1ffff << codes_length);
+
+  always_comb begin
+    codes_load_addr = 8'(codes_index);
+    for (int t = 1; t < 6; t++) begin
+      if (codes_table == 3'(t)) begin
+        codes_load_addr = 8'(17 * t) + 8'(codes_index);
+      end
+    end
+  end
+
+  // length of the symbol in hand, from flops for runa and runb
+  always_comb begin
+    codes_length = '0;
+    for (int t = 0; t < 6; t++) begin
+      if (codes_table == 3'(t)) begin
+        if (codes_state == CODES_RUNS) begin
+          codes_length = ab_len[t][codes_index[0]];
+        end else begin
+          codes_length = len_rdata[5 * t +: 5];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    codes_value = '0;
+    for (int n = 1; n <= 17; n++) begin
+      if (codes_length == 5'(n)) begin
+        codes_value = code_next[n];
+      end
+    end
+  end
+
+  // the table's lane replaced, spare bits kept for the later tables and cleared by the last
+  always_comb begin
+    codes_word = code_rdata;
+    for (int t = 0; t < 6; t++) begin
+      if (codes_table == 3'(t)) begin
+        codes_word[17 * t +: 17] = codes_value;
+      end
+    end
+    if (codes_table == 3'd5) begin
+      codes_word[127:102] = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       codes_state <= CODES_IDLE;
+      codes_table <= '0;
       codes_index <= '0;
       codes_done <= 1'b0;
-      codes_valid <= 1'b0;
     end else begin
       codes_done <= 1'b0;
-      codes_valid <= codes_take;
+      codes_index <= codes_index + 10'd1;
       case (codes_state)
         CODES_IDLE: begin
+          codes_index <= '0;
           if (codes_start) begin
-            codes_state <= CODES_RUN;
+            codes_state <= CODES_LOAD;
+            codes_table <= '0;
+          end
+        end
+        CODES_LOAD: begin
+          if (codes_index == LOAD_END) begin
+            codes_state <= CODES_RUNS;
+            codes_index <= '0;
+          end
+        end
+        CODES_RUNS: begin
+          if (codes_index[0]) begin
+            codes_state <= CODES_SYMBOLS;
             codes_index <= '0;
           end
         end
         default: begin
-          codes_index <= codes_index + 9'd1;
-          if (codes_index == CODES_END) begin
-            codes_state <= CODES_IDLE;
-            codes_done <= 1'b1;
+          if (codes_index == SYMBOLS_END) begin
+            codes_index <= '0;
+            if (codes_table == 3'd5) begin
+              codes_state <= CODES_IDLE;
+              codes_done <= 1'b1;
+            end else begin
+              codes_state <= CODES_LOAD;
+              codes_table <= codes_table + 3'd1;
+            end
           end
         end
       endcase
     end
   end
 
+  // a load read returns three cycles after it is issued
   always_ff @(posedge clk) begin
-    codes_symbol <= codes_index - 9'd1;
-    for (int t = 0; t < 6; t++) begin
-      if (codes_early) begin
-        codes_length[t] <= ab_len[t][codes_index[1]];
-      end else begin
-        codes_length[t] <= len_rdata[5 * t +: 5];
+    for (int n = 1; n <= 17; n++) begin
+      if ((codes_state == CODES_LOAD) && (codes_index == 10'(n + 2))) begin
+        code_next[n] <= code_rdata[118:102];
       end
-    end
-  end
-
-  always_comb begin
-    for (int t = 0; t < 6; t++) begin
-      codes_value[t] = '0;
-      for (int n = 1; n <= 17; n++) begin
-        if (codes_length[t] == 5'(n)) begin
-          codes_value[t] = code_next[t][n];
-        end
+      if (codes_take && (codes_length == 5'(n))) begin
+        code_next[n] <= (codes_value + 17'd1) & codes_mask;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 6; t++) begin
-      for (int n = 1; n <= 17; n++) begin
-        if ((level_state == LEVEL_BOUND) && (level_table == 3'(t)) && (bound_index == 5'(n))) begin
-          code_next[t][n] <= bound_code & 17'((1 << n) - 1);
-        end
-        if (codes_valid && (codes_length[t] == 5'(n))) begin
-          code_next[t][n] <= (codes_value[t] + 17'd1) & 17'((1 << n) - 1);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (codes_valid && (codes_symbol[8:1] == 8'd0)) begin
+    if (codes_state == CODES_RUNS) begin
       for (int t = 0; t < 6; t++) begin
-        ab_code[t][codes_symbol[0]] <= codes_value[t];
+        if (codes_table == 3'(t)) begin
+          ab_code[t][codes_index[0]] <= codes_value;
+        end
       end
     end
   end
@@ -1029,16 +1101,35 @@ module bse_code_builder (
       len_wdata = {2'd0, sweep_length[5], sweep_length[4], sweep_length[3], sweep_length[2], sweep_length[1],
                    sweep_length[0]};
     end
-    if ((codes_state == CODES_RUN) && !codes_index[8]) begin
+    if (codes_read) begin
       len_req = 1'b1;
-      len_addr = codes_index[7:0];
+      len_addr = codes_read_addr;
     end
   end
 
-  assign code_req = codes_valid && (codes_symbol[8:1] != 8'd0);
-  assign code_we = code_req;
-  assign code_addr = codes_symbol[7:0] - 8'd2;
-  assign code_wdata = {26'd0, codes_value[5], codes_value[4], codes_value[3], codes_value[2], codes_value[1],
-                       codes_value[0]};
+  always_comb begin
+    code_req = 1'b0;
+    code_we = 1'b0;
+    code_addr = base_addr;
+    code_wdata = {9'd0, bound_code & base_mask, 102'd0};
+    if (base_write) begin
+      code_req = 1'b1;
+      code_we = 1'b1;
+    end
+    if (codes_state == CODES_LOAD) begin
+      code_req = (codes_index <= 10'd16);
+      code_addr = codes_load_addr;
+    end
+    if (codes_read) begin
+      code_req = 1'b1;
+      code_addr = codes_read_addr;
+    end
+    if (codes_write) begin
+      code_req = 1'b1;
+      code_we = 1'b1;
+      code_addr = codes_write_addr;
+      code_wdata = codes_word;
+    end
+  end
 
 endmodule

@@ -4,8 +4,8 @@ module builder_tb;
 
   localparam int LINES = 1 << 18;
   localparam int ALPHABET = 258;
-  localparam int BUILD_BUDGET = 8800;
-  localparam int CODES_BUDGET = 300;
+  localparam int BUILD_BUDGET = 7900;
+  localparam int CODES_BUDGET = 3300;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
