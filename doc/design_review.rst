@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readings that had no part in it
 and were given only the requirements and the plan. Each worked concrete cases
 through it by hand. A second reading later added three cases on resets and
-configuration errors (S1 to S3). The findings, the fix now in the design and
+configuration errors (S1 to S3). The change that assigns codes one table at
+a time was read the same way, given only the specification and the change,
+and added B1 and B2. The findings, the fix now in the design and
 the test or run that covers each are listed below. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -121,3 +123,35 @@ their plusargs (``test=NAME``).
      - The order queue has an entry type for it, so the status leaves in
        input order as a one-word packet with the CFG flag.
      - ``test=config``
+   * - B1
+     - The code phase's three steps give 20 + 2 + 514 = 536 cycles a table, or
+       3,216, but the schedule stated 3,224 cycles and 26,680 for the builder's
+       share of the worst 32 KiB block.
+     - low
+     - The specification gives 536 cycles a table and the measured 3,218 from
+       start pulse to done pulse, and 26,674 for the builder's worst block.
+     - ``make unit-builder`` (1,200 cases, code phase 3,218 cycles in every
+       case against its bound of 3,300) and ``test=workload`` (figure
+       ``block_cycles``)
+   * - B2
+     - The reason for keeping the sort buckets in flip-flops assumed 256
+       workspace words for 258 sorted positions, with one access per scatter
+       write, which cannot both hold.
+     - low
+     - The specification gives the workspace layout (positions 256 and 257 in
+       registers) and the cost of packing weights to free words for buckets.
+     - ``make unit-builder`` (every case sorts 258 leaves, checked by lengths
+       against the model)
+
+The same reading worked four cases through the change without a fault. The
+worst 32 KiB block stays inside the block budget (the rows add up to
+6\ *n* + 39,700). A table with one used symbol gets lengths 1, 9 and 10, and
+an all-equal table lengths 8 and 9, and in both the first codes of unused
+lengths overflow their width without being used. Trees deeper than 17 leave
+the first code of length 17 within 17 bits (130,824 with 248 leaves, for
+example). The read-modify-write of the codes memory, the first codes kept in
+bits 118 to 102 and the clearing by the pass of table 5 met no conflict in a
+cycle-level model. ``make unit-builder`` covers these kinds in its cases
+(``dominant`` for one used symbol, ``zero`` and ``equal`` for equal weights,
+``deep`` and ``fibonacci`` for the length limit, 872 of 7,200 tables limited by up to
+45 steps), each checked for every length and code.

@@ -211,25 +211,30 @@ memory in the layout given under Lengths and codes. The load of table *t* + 1
 starts after the last write of table *t*, and reads only bits that the
 write-backs keep.
 
-The code phase takes 3,224 cycles for every block, against 262 when the
-six tables were assigned together with 102 registers. The 2,962 added cycles
-come out of the rebuild budget. No builder step depends on the block's
+The three steps take 536 cycles a table, and the code phase takes 3,218
+cycles from its start pulse to its done pulse for every block, against 264
+when the six tables were assigned together with 102 registers. The added
+cycles come out of the rebuild budget. No builder step depends on the block's
 length, because every table has 258 leaves, so the worst 32 KiB block costs
-the builder at most 4 x 5,864 + 3,224 = 26,680 cycles, the same as any block.
+the builder at most 4 x 5,864 + 3,218 = 26,674 cycles, the same as any block.
 
 State in flip-flops
 ~~~~~~~~~~~~~~~~~~~
 
-The workspace holds only the weights of one table in sorted order, from the
-scatter until the merge has read them. The sort buckets (59 counters of 9
+The workspace holds only the weights of one table in sorted order, one
+weight in bits 15 to 0 of word *p* for sorted position *p* from 0 to 255,
+from the scatter until the merge has read them. Positions 256 and 257 have no
+word and are kept in two 16-bit registers. The sort buckets (59 counters of 9
 bits), the leaf and node queue heads, the
 level counts and the length thresholds stay in flip-flops. Each bucket update
 is a read-modify-write, and the workspace has one port and no write mask. A
 table's histogram and scatter would need at least four workspace accesses per
 symbol (two for the bucket, one for the weight, and a read before each write
 that shares a word with a bucket), against one now, and the histogram could
-no longer run beside the previous table's merge, because the merge keeps all
-256 workspace words busy. That adds about 1,400 cycles to each of the 24
+no longer run beside the previous table's merge, because every word then
+holds a weight that the merge has yet to read. Packing four weights to a word
+frees words for the buckets but turns each scatter write into a
+read-modify-write as well. That adds about 1,400 cycles to each of the 24
 table builds of a block, or about 33,000 cycles, which the block budget
 cannot hold. The level counts and thresholds are used while the next table's
 weights fill the workspace, and the queue heads are compared every cycle.
