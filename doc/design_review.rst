@@ -153,5 +153,5 @@ example). The read-modify-write of the codes memory, the first codes kept in
 bits 118 to 102 and the clearing by the pass of table 5 met no conflict in a
 cycle-level model. ``make unit-builder`` covers these kinds in its cases
 (``dominant`` for one used symbol, ``zero`` and ``equal`` for equal weights,
-``deep`` and ``fibonacci`` for the length limit, 872 of 7,200 tables limited by up to
+``deep`` and ``fibonacci`` for the length limit, 874 of 7,200 tables limited by up to
 45 steps), each checked for every length and code.
