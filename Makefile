@@ -27,7 +27,7 @@ export BSE_BUILD := $(BUILD)
 export BSE_NETLIST := $(BUILD)/synth.v
 export BSE_THREADS := $(THREADS)
 
-.PHONY: all lib synth floorplan place picture congestion-map reset-check cts grt route final gds views scan-check check-layout early check-floorplan audit equivalence ci signoff clean FORCE
+.PHONY: unit-counts unit-builder all lib synth floorplan place picture congestion-map reset-check cts grt route final gds views scan-check check-layout early check-floorplan audit equivalence ci signoff clean FORCE
 all: place
 
 # each stage reruns only when the content of its inputs changes: a stage's .hash file holds the
@@ -83,6 +83,12 @@ reset-check:
 	$(RESET_CHECK) > $(BUILD)/reset_check.log 2>&1 || (tail -20 $(BUILD)/reset_check.log; exit 1)
 	@grep -q "RESET CHECK PASS" $(BUILD)/reset_check.log || (tail -20 $(BUILD)/reset_check.log; exit 1)
 	@tail -1 $(BUILD)/reset_check.log
+
+# cells and registers by unit of the synthesized netlist
+unit-counts: $(BUILD)/synth.v
+	python3 scripts/unit_counts.py $< --tsv $(BUILD)/unit_counts.tsv -o $(BUILD)/unit_counts.rst \
+	    --lib $(wildcard $(LIB_DIR)/SS/*.lib) $(MACRO_LIBS)
+	@cat $(BUILD)/unit_counts.rst
 
 # code-builder unit testbench: eight seeded sets of 150 cases (lengths, codes, cycles, cleared slots)
 BUILDER_SEEDS := 11 12 13 14 15 16 17 18
