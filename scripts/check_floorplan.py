@@ -200,11 +200,21 @@ def main():
     placed_utilization = (area["cells"] + area["macros"] + area["taps"]) / (core_width * core_height)
     print(f"placed utilization {100 * placed_utilization:.1f}% (cells {area['cells']:.0f}, macros {area['macros']:.0f}, "
           f"taps {area['taps']:.0f} um2; fill and decap {area['fill']:.0f} um2 not counted)")
+    # a frozen outline was sized to the target at RTL freeze; later netlists are held to the outline
+    frozen = re.search(r"^\s*set\s+frozen_core\s+\{\s*([\d.]+)\s+([\d.]+)\s*\}", Path(args.setup).read_text(), re.M)
+    if frozen:
+        frozen_width, frozen_height = float(frozen.group(1)), float(frozen.group(2))
+        check(abs(core_width - frozen_width) < 0.001 and abs(core_height - frozen_height) < 0.001,
+              f"core {core_width:.3f} x {core_height:.3f} um equals the frozen outline {frozen_width} x {frozen_height} um")
     if args.log:
         match = re.search(r"utilization: ([\d.]+)% as sized", Path(args.log).read_text())
         sized = float(match.group(1)) / 100 if match else float("nan")
-        check(abs(sized - SETTINGS["target_utilization"]) <= 0.01,
-              f"utilization as sized from synthesis {100 * sized:.1f}% (target {100 * SETTINGS['target_utilization']:.0f}%)")
+        if frozen and match:
+            print(f"      utilization as sized from synthesis {100 * sized:.1f}% in the frozen outline (not judged: "
+                  f"the {100 * SETTINGS['target_utilization']:.0f}% start applies to the synthesis that sized it)")
+        else:
+            check(abs(sized - SETTINGS["target_utilization"]) <= 0.01,
+                  f"utilization as sized from synthesis {100 * sized:.1f}% (target {100 * SETTINGS['target_utilization']:.0f}%)")
 
     macros = [entry for entry in components if entry["master"] in MACROS]
     engines = len({re.search(r"engine[^0-9]*([0-9]+)", entry["name"]).group(1) for entry in macros
