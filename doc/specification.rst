@@ -238,6 +238,10 @@ read-modify-write as well. That adds about 1,400 cycles to each of the 24
 table builds of a block, or about 33,000 cycles, which the block budget
 cannot hold. The level counts and thresholds are used while the next table's
 weights fill the workspace, and the queue heads are compared every cycle.
+The other units' register arrays (the move-to-front list, the zero-run
+coder's queue, the selector's and emitter's word queues and windows, and the
+count unit's RUNA and RUNB counts) belong to units that have no memory of
+their own.
 
 Emission
 ~~~~~~~~
@@ -464,11 +468,18 @@ memories (MX) face a 10.7 um channel on the band side, which holds their 840
 wrapper registers and the count unit. The codes and workspace memories (R180)
 stand back to back with them and face a 5.2 um channel, which they share with
 the lengths memory (MX) across it. The channels keep their rows and taps, and
-their widths follow the pins that face them (840 against 481). Every memory's
+their widths followed the pins that face them (840 against 481). The codes
+memory's write-data bits 127 to 102 now carry first codes, 26 more pins on
+the second channel, but splitting the 15.9 um as 840 to 507 (9.9 and 6.0 um)
+left seven
+gcell edges over the routing reserve in the narrower count channel, so the
+widths stay as they are. Every memory's
 registers thus stand at its own pins, and no memory's data has to cross
 another memory, where M6 is the only horizontal layer left. The logic of both engines, the dispatcher at the west and the arbiter,
 FIFO and ``out_clk`` logic at the east, fills the south strip and the spaces
-beside the memories. Wires from the wrapper registers up a channel run up to
+beside the memories. Placement spreads the cells at a density of 0.58, which
+gives the smaller netlist after the builder's recovery about the footprint
+that 0.65 gave the larger one. Wires from the wrapper registers up a channel run up to
 about 160 um with no room for buffers, so their drivers are x8 cells.
 
 The stream, clock and reset pins are on the south edge in the order given in

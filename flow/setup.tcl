@@ -79,7 +79,9 @@ set pin_layer_south M5
 set pin_layer_west M4
 
 # placement
-set place_density 0.65
+# spreads the netlist after the builder's recovery (13,494 um2 movable) over about the area that
+# 0.65 gave release 1.0's 15,171 um2; 0.65 left one gcell edge over the reserve in the count channel
+set place_density 0.58
 # a macro input wire at least this long (um, bounding box) gets a strong driver
 set channel_wire 40.0
 set timing_derate 0.05
