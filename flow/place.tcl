@@ -16,6 +16,21 @@ read_sdc $::env(BSE_SDC)
 # repair once the clock tree frees it
 buffer_ports
 
+# repair would remove a port buffer while rebuffering its net, as it did once on an input data bit,
+# so the buffers on port nets are held from here on
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # timing-driven placement of the stitched netlist
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement

@@ -62,9 +62,10 @@ set band_gap 10.8
 # least height of the logic strip under the engine memories, else they stand beside the band
 set logic_strip 40.0
 # logic channels beside the band, between the macro halos: the count memories' registers in the
-# first, the codes', workspace's and lengths' in the second, in the ratio of their pins
-set count_channel 10.74
-set memory_channel 5.16
+# first, the codes', workspace's and lengths' in the second; the count channel carries their wires
+# south as well and gets more than its share of the pins (840 of 1,347)
+set count_channel 11.28
+set memory_channel 4.62
 # narrower row pieces between macros get no taps
 set row_min_width 4.0
 # west margin of each engine column
@@ -80,7 +81,7 @@ set pin_layer_west M4
 
 # placement
 # spreads the netlist after the builder's recovery (13,494 um2 movable) over about the area that
-# 0.65 gave release 1.0's 15,171 um2; 0.65 left one gcell edge over the reserve in the count channel
+# 0.65 gave release 1.0's 15,171 um2
 set place_density 0.58
 # a macro input wire at least this long (um, bounding box) gets a strong driver
 set channel_wire 40.0
