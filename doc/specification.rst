@@ -464,16 +464,15 @@ placement blockages, and the banks' wrapper registers stand at their mouths.
 The banks are 166.6 um tall, so the core has only a 60 um strip below them.
 The seven small memories of each engine therefore stand beside its band on
 the band's south edge, with two logic channels between them. The four count
-memories (MX) face a 10.7 um channel on the band side, which holds their 840
+memories (MX) face an 11.3 um channel on the band side, which holds their 840
 wrapper registers and the count unit. The codes and workspace memories (R180)
-stand back to back with them and face a 5.2 um channel, which they share with
-the lengths memory (MX) across it. The channels keep their rows and taps, and
-their widths followed the pins that face them (840 against 481). The codes
-memory's write-data bits 127 to 102 now carry first codes, 26 more pins on
-the second channel, but splitting the 15.9 um as 840 to 507 (9.9 and 6.0 um)
-left seven
-gcell edges over the routing reserve in the narrower count channel, so the
-widths stay as they are. Every memory's
+stand back to back with them and face a 4.6 um channel, which they share with
+the lengths memory (MX) across it. The channels keep their rows and taps. The
+count channel also carries the count data south to the strip, so it gets
+more than the 62% of the 15.9 um that its share of the pins would give (840
+of 1,347, counting the codes memory's write-data bits 127 to 102, which now
+carry first codes). Split by pins (9.9 and 6.0 um), it had seven gcell edges
+over the routing reserve, at 10.7 um one, and at 11.3 um none. Every memory's
 registers thus stand at its own pins, and no memory's data has to cross
 another memory, where M6 is the only horizontal layer left. The logic of both engines, the dispatcher at the west and the arbiter,
 FIFO and ``out_clk`` logic at the east, fills the south strip and the spaces
