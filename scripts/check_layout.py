@@ -584,13 +584,13 @@ def check_routing(args):
     clock_outside = [(net.name, sorted(net.layers - clock_allowed, key=layers.index)) for net in clock_nets if net.layers - clock_allowed]
     report.line(not clock_outside, f"clock nets with wires or vias above {clock_layers[-1]}",
                 len(clock_outside) if not clock_outside else f"{len(clock_outside)}, first {clock_outside[0][0]} on {' '.join(clock_outside[0][1])}", 0)
-    # the router bounds trunk nets by the clock layers, but leaf nets take the signal layers
+    # the router bounds trunk nets by the clock layers, but leaf nets take the signal layers; a clock
+    # gate is a sink of the tree that feeds it, as the tree builder sees it
     trunk_limit = round(args.clock_pin_access_um * units)
     local_limit = round(args.clock_local_um * units)
     low = sorted(low_layers, key=layers.index)
     leaves = {net.name for net in clock_nets
-              if any(pin[0] != "PIN" and not REPEATER.match(masters.get(pin[0], "")) and not CLOCK_GATE.match(masters.get(pin[0], ""))
-                     for pin in net.pins)}
+              if any(pin[0] != "PIN" and not REPEATER.match(masters.get(pin[0], "")) for pin in net.pins)}
     total = sum(sum(net.length.values()) for net in clock_nets)
     for title, group in (("trunk", [net for net in clock_nets if net.name not in leaves]),
                          ("leaf", [net for net in clock_nets if net.name in leaves])):
