@@ -11,3 +11,10 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 010,ba4b26c,2,routed,0.0,0.0,7.9,0 over reserve / 0 over capacity,0,92551,50982,channels of 10.74 and 5.16 um; sign-off subset passes: setup +36.6 ps at SS and hold +7.9 ps at FF extracted; drop 1.89%
 011,cef699d,2,sign-off (routed),0.0,0.0,7.9,0 over reserve / 0 over capacity,0,92551,50982,clean checkout make signoff with --record: SIGNOFF PASS; setup +36.6 ps at SS and hold +7.9 ps at FF; drop 1.89%; power 178.7 mW; 105912 placed cells; utilization 65.6%
 012,18d8b3a (layout of cef699d),2,release,0.0,0.0,7.9,0 over reserve / 0 over capacity,0,92551,50982,signoff --release after make views on run 011's clean checkout: SIGNOFF PASS with 30 passed; lock rebuilt and record pass
+013,1ecaca6,2,routed,0.0,0.0,9.1,1 over reserve / 0 over capacity,0,83703,,first layout after the builder's recovery with release 1.0's settings (density 0.65; channels 10.74 and 5.16 um); one gcell edge over the reserve in engine 0's count channel; flow slack +17.5 ps setup and +9.1 ps hold
+014,1ecaca6 with density 0.58,2,global route,0.0,0.0,7.4,0 over reserve / 0 over capacity,,83703,,trial: density 0.58 spreads the smaller netlist over about release 1.0's footprint; flow slack at global route +23.9 ps setup and +7.4 ps hold
+015,1ecaca6 with density 0.58 and channels 9.92/5.98,2,global route,0.0,0.0,7.3,7 over reserve / 0 over capacity,,83703,,trial: channels split by the pins that face them (840 to 507); the narrower count channel overflows
+016,366fbfb with port buffers held,2,routed,0.0,0.0,9.3,1 over reserve / 0 over capacity,0,83703,,density 0.58 and port buffers held from repair (run 014's layout had lost the buffer of s_axis_tdata[37]); one edge over in the count channel again
+017,366fbfb with channels 11.28/4.62,2,global route,0.0,0.0,7.8,0 over reserve / 0 over capacity,,83703,,trial: 0.54 um moved from the memory channel to the count channel; no overflow
+018,366fbfb with density 0.55,2,global route,0.0,0.0,9.4,2 over reserve / 0 over capacity,,83703,,trial: lower density alone leaves two edges over in the count channel
+019,594da93,2,routed,0.0,0.0,7.4,0 over reserve / 0 over capacity,0,83703,49070,channels 11.28 and 4.62 um at density 0.58; flow slack +31.8 ps setup and +7.4 ps hold; sign-off subset (routing slack electrical) and the project's checks pass
