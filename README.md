@@ -10,20 +10,23 @@ second 64-bit AXI4-Stream through an asynchronous FIFO. It is one flat block,
 
 ![routed bse](doc/images/bse_layout.png)
 
-This commit is release 1.0 of `bse`, tagged `v1.0`, for chip integration.
-The block is routed, scanned and streamed to GDS at full size, and the whole
-sign-off run on it, in both modes at SS, TT and FF, ends in `SIGNOFF PASS`
-from a clean checkout. The figures below come from commit cef699d (run 011 in
-`runs/runs.csv`, recorded in `runs/signoff.csv`); the later commits change
-documents and records only, not the layout. The release run on that build
-(run 012, `signoff run --release`) ended in `SIGNOFF PASS bse: 30 passed`,
-with the lock, the committed views and the recorded figures compared. Nothing
-stands in a pending file; what is open is listed below.
+Release 1.0 signed off the block for chip integration (see the releases
+below). The commits after it recover engine area for release 1.1: the
+code-length builder assigns canonical codes one table at a time with one set
+of 17 next-code registers, and the layout is closed again at the frozen
+outline with the smaller netlist (runs 013 to 019 in `runs/runs.csv`). The
+table below still gives release 1.0's signed-off figures (run 011, commit
+cef699d) until the clean-checkout sign-off of the new layout is recorded.
 
-RTL freeze is declared at tag `rtl-freeze`. The frozen outline is the one that
-62% utilization gave at the first two-engine synthesis (run 003): core
-341.28 x 227.61 um, die 345.60 x 231.93 um, die area 80,155 um2. Later RTL
-changes need a reason from a report, a review or a failing test.
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| RTL freeze | afc0776 | 008 | RTL and outline frozen; run 008 on commit a2d46cd gave `SIGNOFF PASS` with 28 passed |
+| 1.0 | 1f453f1 (figures from cef699d) | 011, 012 | `SIGNOFF PASS bse: 30 passed` (`signoff run --release`) |
+
+The frozen outline is the one that 62% utilization gave at the first
+two-engine synthesis (run 003): core 341.28 x 227.61 um, die 345.60 x
+231.93 um, die area 80,155 um2. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
