@@ -41,7 +41,7 @@ checks passed after one fix. The chain trace of ``check_layout.py scan`` had
 stopped at a CKINVDCx14 that the routed repair put on chain 1, which is a
 fault of the check, not of the chain (the shift simulation passed on the same
 netlist); the check now follows CKINV and CKBUF cells. A second CI run, from a clean
-checkout of commit afc0776 (tag ``rtl-freeze``) with an empty home, passed
+checkout of commit afc0776 (the RTL freeze) with an empty home, passed
 every step in 23 minutes.
 
 Left out or unchecked: DRC ran on 168 of the die's 840 windows, as sign-off
