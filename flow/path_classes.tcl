@@ -256,6 +256,11 @@ if {$session eq "table"} {
             -from [objects cells $engine.u_counter.*] \
             -to [objects pins [list $engine.u_count_ram*.wr_data_q*/D $engine.u_count_ram*.wr_mask_q*/D]]
 
+        # code assignment, the lengths and codes words to the written-back codes word and next codes
+        path_class "code write-back" {setup hold} \
+            -from [objects cells [list $engine.u_length_ram.rdata* $engine.u_code_ram.rdata* $engine.u_builder.code_next*]] \
+            -to [objects pins [list $engine.u_code_ram.wdata_q*/D $engine.u_builder.code_next*/D]]
+
         # memory reads, macro clock to output registers
         path_class "code read" {setup hold} \
             -from [objects pins $engine.u_code_ram.u_macro/clk] -to [objects pins $engine.u_code_ram.rdata*/D]
