@@ -50,9 +50,9 @@ by ``python3 scripts/port_timing.py``, whose output they are.
 The abstract obstructs M1 to M7 over the whole block and M8 and M9 over the
 block's own straps. The resolved constraints need no file outside the views.
 Each port budget in them refers to the register clock pin nearest the mean
-clock arrival at SS (``g_engine[1].u_engine.u_mtf.list[490]`` for
-``core_clk``, ``u_fifo.output_word[62]`` for ``out_clk``). Sign-off chooses
-that register at each corner, so at TT and FF the resolved file can read a
+clock arrival at SS (``g_engine[1].u_engine.u_mtf.list[1336]`` for
+``core_clk``, ``u_out_reset_sync.reset_sync_ff_first`` for ``out_clk``).
+Sign-off chooses that register at each corner, so at TT and FF the resolved file can read a
 few picoseconds from sign-off's figures.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
@@ -93,18 +93,18 @@ at the clock pin.
 ============  ======  ========  ========  ===============
 Clock         Corner  Min (ps)  Max (ps)  Balance to (ps)
 ============  ======  ========  ========  ===============
-``core_clk``  SS      275.1     315.6     295.3
-``core_clk``  TT      205.5     236.9     221.2
-``core_clk``  FF      165.1     194.9     180.0
-``out_clk``   SS      58.9      63.7      61.3
-``out_clk``   TT      46.3      50.5      48.4
-``out_clk``   FF      38.7      42.4      40.5
+``core_clk``  SS      306.1     340.6     323.3
+``core_clk``  TT      233.1     256.5     244.8
+``core_clk``  FF      188.7     209.8     199.2
+``out_clk``   SS      96.9      101.7     99.3
+``out_clk``   TT      76.4      80.3      78.3
+``out_clk``   FF      63.7      67.3      65.5
 ============  ======  ========  ========  ===============
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip's registers on each clock must be balanced to the midpoint of the
-insertion (Balance to). Sign-off's mean latency of 303 ps at SS (run 011) is
-8 ps larger, because it includes the ``BUFx4`` driver of the block's own
+insertion (Balance to). Sign-off's mean latency of 335.5 ps at SS (run 020) is
+12 ps larger, because it includes the ``BUFx4`` driver of the block's own
 budgets, which the models leave out.
 
 Port timing
@@ -147,27 +147,27 @@ and the uncertainty for an output.
 =============  ======  ==========  =========  =================  ===========  ================
 Inputs of      Corner  Setup (ps)  Hold (ps)  Left outside (ps)  Budget (ps)  Hold margin (ps)
 =============  ======  ==========  =========  =================  ===========  ================
-input stream   SS      53.7        244.2      344.9              285.0        43.1
-input stream   TT      28.2        182.9      444.5              285.0        30.3
-input stream   FF      21.3        149.4      492.7              285.0        22.6
-output stream  SS      263.1       -53.0      645.6              500.0        106.3
-output stream  TT      184.9       -32.3      736.7              500.0        72.7
-output stream  FF      142.5       -24.2      787.0              500.0        56.7
+input stream   SS      3.9         270.8      366.8              285.0        44.6
+input stream   TT      -7.9        209.8      457.2              285.0        27.0
+input stream   FF      -9.5        174.9      504.3              285.0        16.3
+output stream  SS      212.8       30.4       657.9              500.0        61.0
+output stream  TT      145.3       28.0       746.3              500.0        42.3
+output stream  FF      110.2       25.4       794.3              500.0        32.1
 =============  ======  ==========  =========  =================  ===========  ================
 
 =============  ======  ========  ========  =================  ===========  ================
 Outputs of     Corner  Max (ps)  Min (ps)  Left outside (ps)  Budget (ps)  Hold margin (ps)
 =============  ======  ========  ========  =================  ===========  ================
-input stream   SS      553.6     445.3     435.8              285.0        142.0
-input stream   TT      397.9     331.8     517.3              285.0        102.6
-input stream   FF      311.3     265.9     562.7              285.0        77.9
-output stream  SS      354.8     219.9     676.5              500.0        150.5
-output stream  TT      239.8     154.6     778.6              500.0        98.2
-output stream  FF      175.0     116.8     835.5              500.0        68.2
+input stream   SS      601.6     521.7     415.7              285.0        190.4
+input stream   TT      439.9     389.8     498.9              285.0        137.0
+input stream   FF      347.2     312.6     546.0              285.0        105.3
+output stream  SS      328.0     223.1     741.3              500.0        115.8
+output stream  TT      235.1     162.8     813.2              500.0        76.5
+output stream  FF      181.7     127.0     853.8              500.0        53.5
 =============  ======  ========  ========  =================  ===========  ================
 
 Every stream meets its budget at every corner. The least room is at the input
-stream's inputs at SS, 59.9 ps over the 285 ps budget.
+stream's inputs at SS, 81.8 ps over the 285 ps budget.
 
 Pins
 ----
@@ -220,9 +220,9 @@ M8     horizontal  1.6 um    21.6 um  obstructed in the abstract
 M7     vertical    0.544 um  10.8 um
 =====  ==========  ========  =======  ==========================================
 
-The static drop is 1.89% on ``VDD`` (13.2 mV) and 1.65% on ``VSS`` against
-the block's limit of 3% per rail (run 011). It was judged at 178.7 mW,
-sign-off's workload at TT, of which 148.4 mW is in the memories (their Liberty
+The static drop is 1.85% on ``VDD`` (13.0 mV) and 1.60% on ``VSS`` (11.2 mV)
+against the block's limit of 3% per rail (run 020). It was judged at 177.9 mW,
+sign-off's workload at TT, of which 148.5 mW is in the memories (their Liberty
 power plus the specification's figures), with the supply fed along every M9
 strap. A drop in the chip's grid above the pins adds to it, so the chip's
 budget must leave room for it. The chip's grid joins the block only through

@@ -26,7 +26,10 @@ reset synchronizers        ``bse_reset_sync``        each reset into each clock
 
 ``ENGINES`` is 2. Synthesis of the full design with four engines gave
 192,852 cells, about 47,000 an engine, so two engines come nearest the
-planned 88,000 cells and stay within what sign-off can run on one level. Two
+planned 88,000 cells and stay within what sign-off can run on one level.
+With the builder's state reduced (Code assignment), trial syntheses give
+83,725 cells for two engines, 122,222 for three and 161,733 for four, so two
+remain the nearest and the only count within about 110,000 cells. Two
 engines halve the sustained rate to 0.39 GB/s on 32 KiB blocks and leave 22
 macros in the layout.
 
@@ -411,12 +414,13 @@ balanced with the rest of the tree.
 =============  ========  ======  ======================  =============
 Clock          Buffers   Levels  Insertion at SS (ps)    Skew at SS
 =============  ========  ======  ======================  =============
-``core_clk``   806       8       342 to 353 (flops)      11.5 ps
-``out_clk``    8         2       79 to 80                0.9 ps
+``core_clk``   845       9       356 to 370 (flops)      14.0 ps
+``out_clk``    13        3       124 to 125              0.9 ps
 =============  ========  ======  ======================  =============
 
-The memories' clock pins arrive at 342 to 356 ps, and the port registers of
-``core_clk`` within 2.1 ps of the mean (run 008, ``make check-layout``). The
+The table gives the tree builder's figures for run 020. The port registers of
+``core_clk`` lie within 3.5 ps of the mean arrival (``make check-layout``),
+and in run 008 the memories' clock pins arrived within the flops' spread. The
 tree's nets between buffers route on M4 to M7, and the layout stage estimates
 clock wires on M5.
 
@@ -501,8 +505,8 @@ M8, M9      1.6 um straps, 21.6 um pitch        M9 shapes are the pins
 The memories draw most of the block's power (148 of 178 mW in sign-off's
 workload, Liberty's figures plus the specification's for IR analysis), and a
 count memory is only 8.4 um wide, so each memory has its own dense M5 straps.
-The static drop is 1.9% on VDD and 1.7% on VSS against the 3% limit (run
-007).
+The static drop was 1.9% on VDD and 1.7% on VSS against the 3% limit at the
+grid's introduction (run 007), and is 1.85% and 1.60% in run 020.
 
 Signals route on M2 to M7. The clock tree's nets between its buffers route on M4 to M7, with
 pieces of at most 2 um on M2 and M3 where a net only joins two neighbouring pins. A tree net whose
