@@ -19,3 +19,4 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 018,366fbfb with density 0.55,2,global route,0.0,0.0,9.4,2 over reserve / 0 over capacity,,83703,,trial: lower density alone leaves two edges over in the count channel
 019,594da93,2,routed,0.0,0.0,7.4,0 over reserve / 0 over capacity,0,83703,49070,channels 11.28 and 4.62 um at density 0.58; flow slack +31.8 ps setup and +7.4 ps hold; sign-off subset (routing slack electrical) and the project's checks pass
 020,dd29743,2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,clean checkout make signoff with --record: SIGNOFF PASS with 29 passed; setup +37.3 ps at SS and hold +7.7 ps at FF; drop 1.85%; power 177.9 mW; 95425 placed cells; utilization 63.2%
+021,0905791 (layout of dd29743),2,release,0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,signoff --release after make views and make commit-views on run 020's clean checkout: SIGNOFF PASS with 30 passed; lock rebuilt and record pass
