@@ -62,7 +62,7 @@ the spare bits, so the codes memory ends exactly as before and the emitter
 is unchanged.
 
 The schedule went into the specification first (commit 9afd6a1), and was
-read by a reviewer who had only the specification and the change. Its two
+then read by a review given only the specification and the change. Its two
 findings, a cycle figure that did not follow from the steps and a workspace
 argument that contradicted itself, are B1 and B2 of the design review, and
 the four cases that it worked without a fault are listed there.
