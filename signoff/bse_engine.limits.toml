@@ -1,0 +1,43 @@
+# Yellowhammer-BSE: the specification's limits for the engine partition bse_engine,
+# hardened once and placed four times in bse_quad.
+kind = "block"
+kit = "asap7"
+cells = 78000                     # twice the engine's 38,854 synthesized cells at release 1.1, a ceiling
+
+[[corner]]
+name = "SS"
+role = "slow"
+[[corner]]
+name = "TT"
+role = "typical"
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 2.0                 # the engine's share of 3% per rail; bse_quad's own grid has 1.0
+
+[routing]
+top_layer = "M7"                  # M8 and M9 belong to the top's power grid
+
+[power]
+macro_mw.fakeram7_2048x39 = 2.5
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.2
+macro_mw.fakeram_256x128 = 1.2
+macro_mw.fakeram_256x64 = 1.2
+
+[timing]
+max_delay_ns = 0.714
+
+# the engine has one clock, core_clk of the top, on its clk pin
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.020]
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
