@@ -6,7 +6,8 @@ and were given only the requirements and the plan. Each worked concrete cases
 through it by hand. A second reading later added three cases on resets and
 configuration errors (S1 to S3). The change that assigns codes one table at
 a time was read the same way, given only the specification and the change,
-and added B1 and B2. The findings, the fix now in the design and
+and added B1 and B2. The four-engine derivative was read the same way, given
+the requirements and its plan, and added Q1 to Q4. The findings, the fix now in the design and
 the test or run that covers each are listed below. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -142,6 +143,52 @@ their plusargs (``test=NAME``).
        registers) and the cost of packing weights to free words for buckets.
      - ``make unit-builder`` (every case sorts 258 leaves, checked by lengths
        against the model)
+   * - Q1
+     - An engine frame of 118 x 290 um, from an outline at 62% of the flat
+       equivalent, leaves 26 um of rows under the 84 um codes memory and
+       about 9,600 um2 of rows for 6,800 um2 of cells (71% local density),
+       where ``bse`` routed only at a placement density of 0.58 with a strip
+       of at least 40 um under its small memories.
+     - high
+     - The frame is sized from the engine's own trial placement and global
+       route, and the outline follows from four frames and the strip. The
+       specification gives both and the flat-equivalent utilization.
+     - The engine's trial placement and global route with no edge over the
+       routing reserve, and the floorplan check on the quad's outline
+   * - Q2
+     - A boundary fault holds block 4 until block 3's status word has left.
+       Four blocks are in flight and every block meets its cycle goal, but
+       the rate is four blocks per 334,473 cycles (0.55 GB/s).
+     - medium
+     - The bench also prints the turnaround from the header of block *k* to
+       that of block *k* + *E*, and the quad's goals bound it at 236,608
+       cycles.
+     - The workload run's figure ``turnaround_cycles``, and that fault planted
+       as a sign-off fault of the quad, which must fail it
+   * - Q3
+     - The engine gets ``scan_in[3:0]`` and ``scan_out[3:0]`` only after
+       synthesis. Sign-off simulates a hardened block as its RTL, so the
+       top's gate simulation stops on pins that the RTL lacks, and the top's
+       equivalence proof meets them too.
+     - medium
+     - The engine's RTL declares its scan ports with ``scan_out`` tied low,
+       ``bse`` ties them off, the engine's configuration lists them as
+       inserted, and ``bse`` is signed off again.
+     - The quad's gate simulation of its final netlist, the engine's
+       equivalence proof, and a sign-off of ``bse`` from the same head with
+       an unchanged netlist
+   * - Q4
+     - With the dispatcher of ``bse``, engine 3 of the quad is 240 um from the
+       dispatcher, and the choice of an engine, ``start_valid`` and the
+       byte handshake each make a round trip within 714 ps. A plain register
+       on one side would let the engine take the next beat as its header.
+     - medium
+     - Every dispatcher-engine and engine-arbiter handshake passes a
+       two-entry register slice on the top side, with the start fields in the
+       same entry as ``start_valid``.
+     - The quad's bench with backpressure and back-to-back short blocks,
+       every status word's CRC and tag checked against the model, and the
+       flat timing run across the boundary
 
 The same reading worked four cases through the change without a fault. The
 worst 32 KiB block stays inside the block budget (the rows add up to

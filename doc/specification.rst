@@ -513,3 +513,131 @@ pieces of at most 2 um on M2 and M3 where a net only joins two neighbouring pins
 whole wire is under 5 um joins two neighbouring buffers and stays on M2 and M3. Leaf nets, from
 the last buffer to the registers, route on the signal layers like data nets. M8 and M9 carry power
 only.
+
+Four-engine derivative
+----------------------
+
+``bse_quad`` is the block with the four engines of the requirements. It has
+the ports, clocks, modes and pin order of ``bse``, and sustains 0.776 GB/s on
+32 KiB blocks where ``bse`` sustains 0.39 GB/s. Four engines synthesize to
+161,733 cells flat, over what one sign-off level takes, so the engine is
+hardened once as a level of its own and placed four times.
+
+Levels
+~~~~~~
+
+==============  ==================  ===============================================================
+Level           Top module          Contents
+==============  ==================  ===============================================================
+``bse_engine``  ``bse_engine``      one engine: its 11 memories, three clock gates and its logic
+``bse_quad``    ``bse_quad``        dispatcher, arbiter, FIFO, reset synchronizers, register
+                                    slices, one reset register per engine, four ``bse_engine``
+==============  ==================  ===============================================================
+
+The engine is the same module as in ``bse``. Its only change is a pair of scan
+ports, ``scan_in[3:0]`` and ``scan_out[3:0]``, with ``scan_out`` tied low in
+the RTL. Its chains are stitched after placement, as in ``bse``, and ``bse``
+ties the engine's scan inputs low and leaves its scan outputs open, so the
+netlist of ``bse`` is unchanged. Each level has its own configuration and
+design file, and the engine is signed off first.
+
+Boundary
+~~~~~~~~
+
+In ``bse`` the dispatcher chooses an engine from the engines' ``idle`` and
+``start_ready`` in the cycle in which it raises ``start_valid``, and the
+byte handshake advances the dispatcher on the engine's ``byte_ready``. At the
+quad an engine's pins can be 240 um from the dispatcher, so a path out to an
+engine and back within one cycle does not fit. Every handshake across the
+boundary therefore passes a two-entry register slice on the top side, placed
+below that engine's pins.
+
+============  =====  ===========================================================================
+Slice         Bits   Entry
+============  =====  ===========================================================================
+start         72     length, origin, CRC, tag, stream and origin flag, with ``start_valid``
+byte          10     byte, last flag and length flag, with ``byte_valid``
+out           65     output word and status flag, with ``out_valid``
+============  =====  ===========================================================================
+
+A slice holds a main and a skid entry. Its ready toward the sender is the
+inverse of the skid entry's valid bit, a register, so no combinational path
+crosses a slice and a full slice still moves one entry a cycle. Each slice
+adds one cycle of latency and no loss of throughput. The start fields travel
+in the same entry as ``start_valid``, so an engine never sees the fields of
+one block with the valid of another.
+
+The engine's ``idle`` is registered at the top, gated by the engine's reset
+register, and reaches the dispatcher two cycles late. A start that has been
+sent to an engine marks it busy until its registered ``idle`` has been seen
+low, so the dispatcher never sends a second block to an engine that has not
+yet taken the first. The dispatcher's pacing already spaces the starts of
+32 KiB blocks by 36,468 cycles, so the late ``idle`` costs no throughput.
+
+The input slice of the dispatcher stays at the input pins, because ``s_axis``
+had only 82 ps of setup slack at SS in ``bse``. Of the 714 ps period, each
+engine pin gives the top side and the wire 250 ps (35%). The top side is a
+slice register within about 30 um of the pin, whose clock-to-output and wire
+take under 100 ps at SS. The engine keeps 464 ps for its own path from or to
+the pin. These budgets are the engine's input and output delays in its
+constraints, and the top is timed through the engine's Liberty model, which
+carries the engine's own part of each path.
+
+Clock and reset across the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the south edge and feeds the four engines' ``clk``
+pins and the top's registers. Each engine builds its own tree, whose
+insertion delay is in its Liberty model as the clock-to-output and setup and
+hold arcs of its pins. The top's tree delays its own registers by the
+engine's insertion delay, so that a top register and an engine register see
+the same clock arrival within the skew of one level. ``out_clk`` stays in the
+top, and the clock gates stay inside each engine.
+
+The engine's ``rst_n`` comes from the top's synchronized logic reset through
+one register per engine, placed at that engine's pins, and is timed as a
+synchronous input. An engine therefore leaves reset one cycle after the top.
+The registered ``idle`` resets low, so no start reaches an engine that is
+still in reset.
+
+Scan
+~~~~
+
+The quad keeps the 16 chains of ``bse`` on the same west-edge ports. Each
+engine has four chains of its own, balanced within a few flops, and each
+engine chain joins one top chain. The top's own flops are spread over all 16
+chains so that the chains end within 5% of each other. A chain passes a
+lockup latch where it enters and where it leaves an engine, because the
+top's tree and the engine's tree are balanced only to one level's skew.
+
+Frame and outline
+~~~~~~~~~~~~~~~~~
+
+The engine's frame is sized first, from a trial placement and global route
+of one engine in its frame, and the outline follows from four frames in a
+row across the north of the core and a strip of about 30 um below them. A
+frame of 118 x 290 um, which an outline at 62% of the flat equivalent would
+give, leaves about 9,600 um2 of rows below the 166.6 um symbol-buffer band for
+6,800 um2 of cells, a local density of 71%, where ``bse`` routed only at a
+placement density of 0.58 with a strip of at least 40 um under its small
+memories. The frame is therefore made taller, and the flat-equivalent
+utilization of the quad (standard cells, taps and memories of all levels
+over the core) is below the 62% of ``bse``.
+
+Inside a frame the four symbol buffers stand as two facing pairs around
+routing channels across the engine's north, and the seven small memories and
+the logic are below them. All engine pins are on its south edge. In the
+quad's strip, the dispatcher stands west of the centre and the arbiter, FIFO
+and ``out_clk`` logic east of it, and each engine's slices and reset register
+stand below that engine's pins. The stream, clock and reset pins keep the
+order and edge of ``bse``, and the scan ports the west edge.
+
+Power grid and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine has its own grid from the M1 rails up to M7, and its M7 straps are
+its power pins. The top's M8 and M9 straps cross the whole core, drop onto
+the engines' M7 pins, and feed the strip's own grid of M1 to M7. The static
+drops of the two levels add, so the 3% per rail is shared as 2.0% inside an
+engine and 1.0% in the top. Each level's sign-off judges its own share, and a
+project check holds the sum of the two levels' drops per rail to 3%.
