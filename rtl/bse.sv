@@ -132,6 +132,8 @@ module bse #(
       .clk               (core_clk),
       .rst_n             (core_logic_rst_n),
       .scan_en           (scan_en),
+      .scan_in           (4'd0),
+      .scan_out          (),
       .start_valid       (start_valid[engine]),
       .start_ready       (start_ready[engine]),
       .start_length      (start_length),

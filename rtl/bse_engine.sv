@@ -2,6 +2,8 @@ module bse_engine (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
   input  logic        start_valid,
   output logic        start_ready,
   input  logic [15:0] start_length,
@@ -533,5 +535,8 @@ module bse_engine (
     .rdata  (code_rdata),
     .rvalid ()
   );
+
+  // chains are stitched after placement
+  assign scan_out = 4'd0;
 
 endmodule
