@@ -173,7 +173,10 @@ costs about 785 cycles. A rebuild of six tables took 5,597 to 5,653 cycles
 over 1,209 unit-test cases, and at most 5,864 cycles with the limit loop at its
 ceiling of 257 steps, against the budget of 7,900. The 5,864-cycle bound
 assumes that the merge never waits for a node after its first five cycles,
-which was measured in every test and is not proved.
+which was measured in every test and is not proved. The assertion
+``merge_no_late_wait`` in the builder fails any simulation in which the merge,
+after its first five cycles, cannot take its next two heads at once because a
+leaf read or the read of a spilled node has not returned.
 
 Code assignment
 ~~~~~~~~~~~~~~~

@@ -497,6 +497,20 @@ module bse_code_builder (
     end
   end
 
+  // the rebuild bound lets the merge wait only in its first five cycles, while the first two leaf reads return,
+  // and leaf_request counts those cycles because no leaf is taken before the first pick
+  // a state in which the children taken are not twice the nodes made is never reached from merge_start, only
+  // from a random start before reset, so it is not judged
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      merge_no_late_wait: assert (!((merge_state == MERGE_SELECT) && !merge_select)
+                                  || ((node_index == 9'd0) && (leaf_request < 9'd5))
+                                  || ((leaf_taken + child_total) != {node_index[7:0], 1'b0}))
+        else $error("merge waited past its first five cycles, a leaf or spilled node read late for node %0d (%0d leaves queued, %0d left, %0d nodes, heads %b)",
+                    node_index, leaf_count, leaf_left, inner_total, inner_valid[1:0]);
+    end
+  end
+
   // leaf depths, length limit, bounds and lengths of one table
 
   typedef enum logic [2:0] {
