@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// engine count of the build: two for bse, four for bse_quad
+`ifndef BSE_ENGINES
+`define BSE_ENGINES 2
+`endif
+`define BSE_TOP_2 bse
+`define BSE_TOP_4 bse_quad
+`define BSE_TOP(count) `BSE_TOP_``count
+
 module bse_tb;
 
   localparam int INPUT_DEPTH = 1 << 17;
@@ -11,8 +19,8 @@ module bse_tb;
   localparam int DRAIN_CYCLES = 300;
   localparam logic [67:0] END_MARK = {4'h8, 64'h0};
   localparam logic [63:0] ABORT_WORD = 64'h8000_0000_0000_0000;
-  // the design's default builds engines 0 and 1
-  localparam logic [3:0] BUILT_ENGINES = 4'h3;
+  localparam int ENGINES = `BSE_ENGINES;
+  localparam logic [3:0] BUILT_ENGINES = 4'((1 << ENGINES) - 1);
   localparam logic [5:0] FRESH_STREAM = 6'h2a;
   localparam logic [67:0] FRESH_CONFIG = {2'b00, 1'b1, 1'b1, 50'b0, FRESH_STREAM, 4'b0, BUILT_ENGINES};
   localparam real OUT_PERIOD = 1.0;
@@ -76,7 +84,7 @@ module bse_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  bse dut (
+  `BSE_TOP(`BSE_ENGINES) dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .out_clk(out_clk),
@@ -105,6 +113,7 @@ module bse_tb;
   int stall_percent = 0;
   int reset_kind = 0;
   int reset_rounds = 0;
+  int pause_limit = 0;
   bit offset_sweep = 1'b0;
   bit random_start = 1'b0;
   bit report_figure = 1'b0;
@@ -166,6 +175,13 @@ module bse_tb;
   bit held_valid = 1'b0;
   logic [67:0] held_word = '0;
   int ready_hold = 0;
+
+  // workload figures
+  longint header_times [$];
+  int blocks_open = 0;
+  int blocks_in_flight = 0;
+  longint turnaround_cycles = 0;
+  int turnarounds = 0;
 
   task automatic fail(input string why);
     $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, why);
@@ -352,9 +368,15 @@ module bse_tb;
     endcase
   endfunction
 
+  function automatic string status_fields(input logic [67:0] word);
+    return $sformatf("tag %0d, stream %0d, CRC %08h, %0d bits, flags %04b",
+                     word[59:58], word[57:52], word[31:0], word[51:32], word[63:60]);
+  endfunction
+
   task automatic report_mismatch(input int packet, input int length, input bit prefix);
     int shown;
     int expected;
+    logic [67:0] expected_status;
     longint base;
     base = words_received - packet_fill;
     if (packet >= expected_total())
@@ -372,6 +394,13 @@ module bse_tb;
       end
     if (!prefix && length < expected)
       $display("  packet ended after %0d of %0d words", length, expected);
+    expected_status = expected_word(packet, expected - 1);
+    if (!prefix && packet_words[length - 1][65] && packet_words[length - 1] !== expected_status) begin
+      $display("  status word expected: %s", status_fields(expected_status));
+      $display("  status word received: %s", status_fields(packet_words[length - 1]));
+      if (packet_words[length - 1][31:0] !== expected_status[31:0] || packet_words[length - 1][59:58] !== expected_status[59:58])
+        fail("status word CRC or tag differs from the expected word");
+    end
     fail("output words differ from the expected words");
   endtask
 
@@ -385,6 +414,23 @@ module bse_tb;
       started = header_cycles.pop_front();
       if (core_cycle - started > block_cycles)
         block_cycles = core_cycle - started;
+      blocks_open--;
+    end
+  endtask
+
+  // turnaround is from the header of block k to that of block k + ENGINES
+  task automatic header_accepted();
+    longint turnaround;
+    header_cycles.push_back(core_cycle);
+    header_times.push_back(core_cycle);
+    blocks_open++;
+    if (blocks_open > blocks_in_flight)
+      blocks_in_flight = blocks_open;
+    if (header_times.size() > ENGINES) begin
+      turnaround = core_cycle - header_times[header_times.size() - 1 - ENGINES];
+      turnarounds++;
+      if (turnaround > turnaround_cycles)
+        turnaround_cycles = turnaround;
     end
   endtask
 
@@ -480,7 +526,7 @@ module bse_tb;
     if (beat_packet[offer_index] >= 0) begin
       phase_count[phase_total - 1]++;
       if (beat_header[offer_index] && report_figure)
-        header_cycles.push_back(core_cycle);
+        header_accepted();
     end
     if (!inside_block)
       inside_block = !beat[65] && !beat[64];
@@ -585,8 +631,11 @@ module bse_tb;
           if (word !== held_word)
             fail($sformatf("m_axis beat changed from %017h to %017h while tready was low", held_word, word));
         end
-        if (m_axis_tvalid_sampled && m_axis_tready)
+        if (m_axis_tvalid_sampled && m_axis_tready) begin
           take_word(word);
+          if (pause_limit > 0 && word[64])
+            ready_hold = pause_limit / 2 + draw(control_random, pause_limit / 2);
+        end
         held_valid = m_axis_tvalid_sampled && !m_axis_tready;
         held_word = word;
       end
@@ -709,6 +758,11 @@ module bse_tb;
         gap_percent = 30;
         stall_percent = 50;
       end
+      // long pauses after each status word, so that later engines finish and wait on the arbiter
+      "burst": begin
+        stall_percent = 50;
+        pause_limit = 10000;
+      end
       "reset_core", "reset_out", "reset_both": begin
         case_name = "small";
         gap_percent = 10;
@@ -738,6 +792,7 @@ module bse_tb;
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("stalls=%d", stall_percent));
     void'($value$plusargs("rounds=%d", reset_rounds));
+    void'($value$plusargs("pause=%d", pause_limit));
     if (reset_rounds > PHASE_DEPTH - 1)
       reset_rounds = PHASE_DEPTH - 1;
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -758,6 +813,7 @@ module bse_tb;
     // watchdog: every block coded alone within its budget, the stream at the stall rate, once per phase
     words = longint'(output_count) * 200 / (100 - (stall_percent > 90 ? 90 : stall_percent));
     words += longint'(input_count) * 200 / (100 - (gap_percent > 90 ? 90 : gap_percent));
+    words += longint'(packet_count) * pause_limit * 2;
     cycle_limit = (cycle_limit + words + 20000) * (reset_rounds + 1) + 100000;
     stall_limit = 3 * (6 * longint'(longest_block) + 40000) / 2 + 20000;
     $display("test %s: case %s (%0d beats, %0d blocks, %0d packets, %0d words), seed %0d, core_clk %0.3f ns, gaps %0d%%, stalls %0d%%",
@@ -769,11 +825,16 @@ module bse_tb;
     real offset;
     int pause;
     setup();
-    // random_start lets the design run from its random state before any reset
-    if (random_start)
+    // random_start lets the design run from its random state before any reset; the design's own
+    // assertions judge only states reached from a reset, so they are off until the first one is over
+    if (random_start) begin
+      $assertoff;
       #3.0;
+    end
     #0.1;
     first_reset();
+    if (random_start)
+      $asserton;
     for (int round = 0; round < reset_rounds; round++) begin
       wait_for_open_packet();
       if (offset_sweep) begin
@@ -797,8 +858,13 @@ module bse_tb;
       fail("m_axis_tvalid is still high after the last expected packet");
     $display("%0d packets matched, %0d cut by ABORT or reset, %0d lost around %0d resets, %0d ABORT words, %0d words, %0d input beats, %0d core cycles",
              packets_matched, packets_cut, packets_lost, resets_done, aborts_seen, words_received, beats_accepted, core_cycle);
-    if (report_figure)
+    if (report_figure) begin
+      if (block_cycles == 0 || turnarounds == 0)
+        fail($sformatf("the case gives no figures, it needs more than %0d blocks", ENGINES));
       $display("FIGURE block_cycles %0d", block_cycles);
+      $display("FIGURE blocks_in_flight %0d", blocks_in_flight);
+      $display("FIGURE turnaround_cycles %0d", turnaround_cycles);
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -200,6 +200,46 @@ def configuration_two():
     return case
 
 
+def configuration_four():
+    case = Case('config_four', engines=4)
+    for k in range(4):
+        case.source(text_bytes(24 + 16 * k, 321 + k))
+
+    # engines 2 and 3, then each alone
+    case.config(0b1100, 6)
+    for k in range(3):
+        case.source(random_bytes(10 + 7 * k, 325 + k))
+    case.config(0b0100, 7)
+    case.source(text_bytes(70, 328))
+    case.source(random_bytes(5, 329))
+    case.config(0b1000, 8)
+    case.source(text_bytes(45, 330))
+    case.source(text_bytes(12, 331))
+
+    # no built engine, with and without the bits above engine 3
+    case.config(0b0000, 9)
+    case.config(0b0000, 10, extra=0xF0)
+    case.source(random_bytes(20, 332))
+
+    case.config(0b1001, 11, tlast=0)
+    case.source(text_bytes(33, 333))
+    case.source(random_bytes(17, 334))
+    case.config(0b0110, 12)
+    case.source(text_bytes(52, 335))
+    case.source(random_bytes(3, 336))
+    case.config(0b1111, 0)
+    case.source(b'\x00')
+    return case
+
+
+def burst():
+    case = Case('burst')
+    for k, length in enumerate((1, 9, 16, 2, 31, 8, 17, 64, 3, 40, 7, 65)):
+        source = random_bytes if k % 2 else text_bytes
+        case.source(source(length, 701 + k))
+    return case
+
+
 def errors():
     case = Case('errors')
 
@@ -270,6 +310,8 @@ CASES = {
     'order': order,
     'config': configuration,
     'config_two': configuration_two,
+    'config_four': configuration_four,
+    'burst': burst,
     'errors': errors,
     'workload': workload,
     'small': small,
