@@ -163,8 +163,10 @@ their plusargs (``test=NAME``).
      - The bench also prints the turnaround from the header of block *k* to
        that of block *k* + *E*, and the quad's goals bound it at 236,608
        cycles.
-     - The workload run's figure ``turnaround_cycles``, and that fault planted
-       as a sign-off fault of the quad, which must fail it
+     - The workload run's figure ``turnaround_cycles`` (225,068 cycles at the
+       quad), and that fault planted as a sign-off fault of the quad
+       (``tests/faults/hold_block4.patch``), which raises it to 321,037 on the
+       workload's blocks and fails the goal
    * - Q3
      - The engine gets ``scan_in[3:0]`` and ``scan_out[3:0]`` only after
        synthesis. Sign-off simulates a hardened block as its RTL, so the
@@ -186,9 +188,9 @@ their plusargs (``test=NAME``).
      - Every dispatcher-engine and engine-arbiter handshake passes a
        two-entry register slice on the top side, with the start fields in the
        same entry as ``start_valid``.
-     - The quad's bench with backpressure and back-to-back short blocks,
-       every status word's CRC and tag checked against the model, and the
-       flat timing run across the boundary
+     - ``test=burst`` (back-to-back short blocks with backpressure, every
+       status word's CRC and tag checked against the model) and the other
+       runs of the quad's list, and the flat timing run across the boundary
 
 The same reading worked four cases through the change without a fault. The
 worst 32 KiB block stays inside the block budget (the rows add up to
