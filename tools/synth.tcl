@@ -24,7 +24,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top -parameter ENGINES=$::env(BSE_ENGINES) {*}$::env(BSE_RTL)
+# a top without the engine count (the engine level) takes no parameter
+set parameters {}
+if {[info exists ::env(BSE_ENGINES)] && $::env(BSE_ENGINES) ne ""} {
+    set parameters [list -parameter ENGINES=$::env(BSE_ENGINES)]
+}
+read_rtl -top $top {*}$parameters {*}$::env(BSE_RTL)
 link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(BSE_SDC)

@@ -38,3 +38,5 @@ SCAN_SHIFT_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --top scan
 BUILDER_UNIT_FILES = rtl/bse_code_builder.sv rtl/bse_sram_256x64.sv rtl/bse_sram_256x32.sv rtl/bse_sram_256x128.sv \
     rtl/bse_sram_128x64.sv sim/macros/*.v tests/unit/builder_tb.sv
 BUILDER_UNIT_SIM = poppy sim $(BUILDER_UNIT_FILES) --top builder_tb
+-include tools/engine.mk
+-include tools/quad.mk
