@@ -278,3 +278,5 @@ clean:
 	rm -rf $(BUILD) $(LIB_DIR)
 
 FORCE:
+-include flow/engine/engine.mk
+-include flow/quad/quad.mk

@@ -1,0 +1,66 @@
+set core_period 714
+# the top side of each engine pin is a slice register within about 30 um; its share of the period
+# (clock-to-output or setup, its logic and the wire) differs by direction, because the engine's input
+# paths run deep into its control logic and its outputs leave straight from registers
+set input_budget [expr {0.25 * $core_period}]
+set output_budget [expr {0.35 * $core_period}]
+# the top's reset register stands at the rst_n pin with no logic after it, and the engine's reset
+# reaches every register, so that pin gets the least outside time
+set reset_budget [expr {0.15 * $core_period}]
+
+# clock
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan idle
+# scan_en holds the scan muxes and the clock gates' test pins in their functional state
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the memories have one Liberty view for every corner, so they take the wider derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# start handshake and fields
+set start_inputs [get_ports {start_valid start_length[*] start_origin[*] start_crc[*] start_tag[*] start_stream[*] start_flag_origin}]
+set_input_delay {*}$outside -max $input_budget $start_inputs
+set_input_delay {*}$outside -min 0 $start_inputs
+set_output_delay {*}$outside -max $output_budget [get_ports start_ready]
+set_output_delay {*}$outside -min 0 [get_ports start_ready]
+
+# byte stream
+set byte_inputs [get_ports {byte_valid byte_data[*] byte_last byte_flag_len}]
+set_input_delay {*}$outside -max $input_budget $byte_inputs
+set_input_delay {*}$outside -min 0 $byte_inputs
+set_output_delay {*}$outside -max $output_budget [get_ports byte_ready]
+set_output_delay {*}$outside -min 0 [get_ports byte_ready]
+
+# output stream and status
+set out_outputs [get_ports {out_valid out_data[*] out_status}]
+set_output_delay {*}$outside -max $output_budget $out_outputs
+set_output_delay {*}$outside -min 0 $out_outputs
+set_input_delay {*}$outside -max $input_budget [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# idle and reset
+# rst_n comes from one register per engine at the top, so it is timed as a synchronous input
+set_output_delay {*}$outside -max $output_budget [get_ports idle]
+set_output_delay {*}$outside -min 0 [get_ports idle]
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan ports
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
