@@ -558,7 +558,7 @@ below that engine's pins.
 ============  =====  ===========================================================================
 Slice         Bits   Entry
 ============  =====  ===========================================================================
-start         72     length, origin, CRC, tag, stream and origin flag, with ``start_valid``
+start         56     origin, CRC, tag, stream and origin flag, with ``start_valid``
 byte          10     byte, last flag and length flag, with ``byte_valid``
 out           65     output word and status flag, with ``out_valid``
 ============  =====  ===========================================================================
@@ -568,7 +568,10 @@ inverse of the skid entry's valid bit, a register, so no combinational path
 crosses a slice and a full slice still moves one entry a cycle. Each slice
 adds one cycle of latency and no loss of throughput. The start fields travel
 in the same entry as ``start_valid``, so an engine never sees the fields of
-one block with the valid of another.
+one block with the valid of another. The engine never reads ``start_length``,
+because the dispatcher counts the bytes and marks the last one, so the quad
+ties that input low and the slice does not carry it. The engine's sign-off
+lists it as an unread input.
 
 The engine's ``idle`` is registered at the top, gated by the engine's reset
 register, and reaches the dispatcher two cycles late. A start that has been

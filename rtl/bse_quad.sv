@@ -40,7 +40,7 @@ module bse_quad (
   logic [1:0]               start_tag;
   logic [5:0]               start_stream;
   logic                     start_flag_origin;
-  logic [71:0]              start_fields;
+  logic [55:0]              start_fields;
   logic [ENGINES-1:0]       byte_valid;
   logic [ENGINES-1:0]       byte_ready;
   logic [7:0]               byte_data;
@@ -59,7 +59,7 @@ module bse_quad (
   logic [ENGINES-1:0]       engine_rst_n;
   logic [ENGINES-1:0]       engine_start_valid;
   logic [ENGINES-1:0]       engine_start_ready;
-  logic [ENGINES-1:0][71:0] engine_start_fields;
+  logic [ENGINES-1:0][55:0] engine_start_fields;
   logic [ENGINES-1:0]       engine_byte_valid;
   logic [ENGINES-1:0]       engine_byte_ready;
   logic [ENGINES-1:0][9:0]  engine_byte_fields;
@@ -148,7 +148,8 @@ module bse_quad (
     .order_pop          (order_pop)
   );
 
-  assign start_fields = {start_flag_origin, start_stream, start_tag, start_crc, start_origin, start_length};
+  // the engine never reads start_length (the dispatcher counts the bytes), so the slice does not carry it
+  assign start_fields = {start_flag_origin, start_stream, start_tag, start_crc, start_origin};
   assign byte_fields  = {byte_flag_len, byte_last, byte_data};
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
@@ -177,7 +178,7 @@ module bse_quad (
     assign engine_free[engine] = idle_seen[engine] && !start_sent[engine];
 
     // start fields travel in the same entry as start_valid
-    bse_slice #(.WIDTH(72)) u_start_slice (
+    bse_slice #(.WIDTH(56)) u_start_slice (
       .clk       (core_clk),
       .rst_n     (core_logic_rst_n),
       .in_valid  (start_valid[engine]),
@@ -218,12 +219,12 @@ module bse_quad (
       .scan_out          (),
       .start_valid       (engine_start_valid[engine]),
       .start_ready       (engine_start_ready[engine]),
-      .start_length      (engine_start_fields[engine][15:0]),
-      .start_origin      (engine_start_fields[engine][30:16]),
-      .start_crc         (engine_start_fields[engine][62:31]),
-      .start_tag         (engine_start_fields[engine][64:63]),
-      .start_stream      (engine_start_fields[engine][70:65]),
-      .start_flag_origin (engine_start_fields[engine][71]),
+      .start_length      (16'd0),
+      .start_origin      (engine_start_fields[engine][14:0]),
+      .start_crc         (engine_start_fields[engine][46:15]),
+      .start_tag         (engine_start_fields[engine][48:47]),
+      .start_stream      (engine_start_fields[engine][54:49]),
+      .start_flag_origin (engine_start_fields[engine][55]),
       .byte_valid        (engine_byte_valid[engine]),
       .byte_ready        (engine_byte_ready[engine]),
       .byte_data         (engine_byte_fields[engine][7:0]),
