@@ -24,20 +24,55 @@ if {[llength $engines] != 4} {
     error "[llength $engines] engine instances in the top's netlist, 4 expected"
 }
 
-# the top's constraints; the engines' clk pins are on core_clk, so their trees are timed from it
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-# the memories have one Liberty view for every corner, so they take the wider derate, as in the engine
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
-
 # parasitics of each level, the engine's once per instance
 read_spef $top_out/parasitics/$corner.spef
 foreach engine $engines {
     read_spef -path [get_full_name $engine] $engine_out/parasitics/$corner.spef
 }
 
+# the top's constraints, read once the parasitics are in, so that the port budgets follow the mean
+# arrival of the propagated clock as at sign-off; the engines' clk pins are on core_clk
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+# the memories have one Liberty view for every corner, so they take the wider derate, as in the engine
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
 report_parasitic_annotation -report_unannotated > $out_dir/$name.annotation.rpt
+
+# an unannotated driver counts only where its net has a load; outputs left open have no wire
+set stream [open $out_dir/$name.annotation.rpt]
+set listed {}
+set section ""
+foreach line [split [read $stream] \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+        set section [expr {$partial eq "" ? "none" : "partial"}]
+    } elseif {[string trim $line] ne "" && $section ne ""} {
+        lappend listed [string trim $line]
+    }
+}
+close $stream
+set loaded {}
+foreach line $listed {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet [string trim $line]]
+    }
+    if {$pin eq ""} {
+        error "unannotated driver [string trim $line] not found in the design"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+        lappend loaded [string trim $line]
+    }
+}
+set stream [open $out_dir/$name.unannotated.rpt w]
+puts $stream "unannotated drivers with loads [llength $loaded] of [llength $listed]"
+foreach pin $loaded {
+    puts $stream $pin
+}
+close $stream
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out_dir/$name.setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out_dir/$name.hold.rpt
 report_worst_slack -max > $out_dir/$name.slack.rpt

@@ -6,16 +6,15 @@ import re
 import sys
 from pathlib import Path
 
-SLACK = re.compile(r"^worst slack\s+(-?[\d.]+|INF|-INF)\s*$", re.I)
-TNS = re.compile(r"^tns\s+(-?[\d.]+)\s*$", re.I)
-UNANNOTATED = re.compile(r"^Found (\d+) unannotated drivers\.?\s*$")
-PARTIAL = re.compile(r"^Found (\d+) partially unannotated drivers\.?\s*$")
+SLACK = re.compile(r"^worst slack (max|min)\s+(-?[\d.]+|INF|-INF)\s*$", re.I)
+TNS = re.compile(r"^tns (?:max )?\s*(-?[\d.]+)\s*$", re.I)
+LOADED = re.compile(r"^unannotated drivers with loads (\d+) of (\d+)$")
 
 
 def judge(directory, name):
     failures = []
     slack_file = directory / f"{name}.slack.rpt"
-    annotation_file = directory / f"{name}.annotation.rpt"
+    annotation_file = directory / f"{name}.unannotated.rpt"
     for path in (slack_file, annotation_file):
         if not path.is_file() or path.stat().st_size == 0:
             return [f"{name}: no report {path}"], None
@@ -26,35 +25,34 @@ def judge(directory, name):
             continue
         match = SLACK.match(line.strip())
         if match:
-            slacks.append(float(match.group(1).replace("INF", "inf")))
+            slacks.append((match.group(1), float(match.group(2).replace("INF", "inf"))))
             continue
         match = TNS.match(line.strip())
         if match:
             tns = float(match.group(1))
             continue
         failures.append(f"{name}: unparsed line in {slack_file.name}: {line.strip()}")
-    if len(slacks) != 2 or tns is None:
+    if [side for side, _ in slacks] != ["max", "min"] or tns is None:
         failures.append(f"{name}: {slack_file.name} lacks the setup, hold or total slack")
         return failures, None
-    setup, hold = slacks
+    setup, hold = (value for _, value in slacks)
 
-    counts = {}
-    for line in annotation_file.read_text().splitlines():
-        for key, pattern in (("unannotated", UNANNOTATED), ("partial", PARTIAL)):
-            match = pattern.match(line.strip())
-            if match:
-                counts[key] = int(match.group(1))
-    if set(counts) != {"unannotated", "partial"}:
-        failures.append(f"{name}: {annotation_file.name} lacks its counts of unannotated drivers")
+    lines = annotation_file.read_text().splitlines()
+    match = LOADED.match(lines[0].strip()) if lines else None
+    if not match:
+        failures.append(f"{name}: {annotation_file.name} lacks its count of unannotated drivers")
         return failures, None
+    unannotated = int(match.group(1))
+    if len(lines) - 1 != unannotated:
+        failures.append(f"{name}: {annotation_file.name} lists {len(lines) - 1} drivers for a count of {unannotated}")
 
     if setup < 0:
         failures.append(f"{name}: setup slack {setup:.1f} ps")
     if hold < 0:
         failures.append(f"{name}: hold slack {hold:.1f} ps")
-    if counts["unannotated"] or counts["partial"]:
-        failures.append(f"{name}: {counts['unannotated']} unannotated and {counts['partial']} partially annotated drivers")
-    return failures, (setup, hold, tns, counts["unannotated"] + counts["partial"])
+    if unannotated:
+        failures.append(f"{name}: {unannotated} drivers with loads and no parasitics, first {lines[1].strip()}")
+    return failures, (setup, hold, tns, unannotated)
 
 
 def main():
