@@ -13,3 +13,18 @@ bse,setup_slack_ns,0.037262
 bse,synth_cells,83703
 bse,timed_endpoints,84022
 bse,wire_length_um,641744
+bse_engine,bench_block_cycles,225071
+bse_engine,bench_blocks_in_flight,5
+bse_engine,bench_turnaround_cycles,225068
+bse_engine,cell_area_um2,6731.64
+bse_engine,core_area_um2,17521.7
+bse_engine,die_area_um2,40450.8
+bse_engine,excepted_endpoints,0
+bse_engine,exceptions,2
+bse_engine,hold_slack_ns,0.010427
+bse_engine,period_ns,0.714
+bse_engine,power_mw,86.5109
+bse_engine,setup_slack_ns,0.078611
+bse_engine,synth_cells,38293
+bse_engine,timed_endpoints,38732
+bse_engine,wire_length_um,303736
