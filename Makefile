@@ -27,7 +27,7 @@ export BSE_BUILD := $(BUILD)
 export BSE_NETLIST := $(BUILD)/synth.v
 export BSE_THREADS := $(THREADS)
 
-.PHONY: unit-counts unit-builder all lib synth floorplan place picture congestion-map reset-check cts grt route final gds views scan-check check-layout early check-floorplan audit equivalence ci signoff clean FORCE
+.PHONY: unit-counts unit-builder all lib synth floorplan place picture congestion-map reset-check cts grt route final gds views scan-check check-layout early check-floorplan audit equivalence ci clean FORCE
 all: place
 
 # each stage reruns only when the content of its inputs changes: a stage's .hash file holds the
@@ -241,15 +241,23 @@ audit: $(BUILD)/placed.def
 
 equivalence: $(BUILD)/eq/pass
 
-# what every landing runs: model, macro pins, reset check, bench with coverage and mutants, the
-# flow at full size to GDS, the router's rules and slack in both modes against the pending list,
-# the floorplan, layout and cell checks, the early run, the scan shift and the equivalence proof
+# the engine partition and the four-engine top
+include flow/engine/engine.mk
+include flow/quad/quad.mk
+
+# what every landing runs: model, builder unit test, macro pins, reset check, then the flat block and
+# the two levels of the four-engine top side by side, each at full size through detailed routing
 ci:
 	python3 -m unittest discover -s model
 	$(MAKE) unit-builder
 	python3 scripts/check_macro_pins.py
 	$(MAKE) reset-check
 	$(MAKE) lib
+	$(MAKE) -j 2 --output-sync=recurse ci-bse ci-levels
+
+# bench with coverage and mutants, the flow to GDS, the router's rules and slack in both modes against
+# the pending list, the floorplan, layout and cell checks, the early run, the scan shift and the proof
+ci-bse:
 	signoff run signoff/bse.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
 	$(MAKE) gds
 	signoff run signoff/bse.toml --only routing,slack --out build/signoff/route -j 4
@@ -260,11 +268,35 @@ ci:
 	$(MAKE) scan-check
 	$(MAKE) equivalence
 
-# the views, the whole sign-off run on the final layout, then the project's own checks; outside CI, since it
-# took 72 minutes from a clean checkout and about 15 GB at four jobs (run 011); SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv
+# the quad's bench, then the engine to its views and the top on them, each with its router's rules
+# and slack, early run, own checks and proof
+ci-levels:
+	signoff run signoff/bse_quad.toml --only lock,design,bench --out build/signoff/quad_function -j 2
+	$(MAKE) engine-final engine-views
+	signoff run signoff/bse_engine.toml --only routing,slack --out build/signoff/engine_route -j 2
+	$(MAKE) engine-early
+	$(MAKE) engine-check
+	$(MAKE) engine-equivalence
+	$(MAKE) quad-final
+	signoff run signoff/bse_quad.toml --only routing,slack --out build/signoff/quad_route -j 2
+	$(MAKE) quad-early
+	$(MAKE) quad-check
+	$(MAKE) quad-scan-check
+	$(MAKE) quad-equivalence
+
+# every level from what has changed up to its GDS and views, its whole sign-off run and the project's own
+# checks; outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: gds views
+.PHONY: signoff signoff-bse signoff-engine signoff-quad ci-bse ci-levels quad-check flat-timing
+signoff:
+	@status=0; \
+	$(MAKE) signoff-bse || status=1; \
+	$(MAKE) signoff-engine || status=1; \
+	$(MAKE) signoff-quad || status=1; \
+	exit $$status
+
+# the flat block: 67 minutes from a clean checkout at four jobs (run 022)
+signoff-bse: gds views
 	@status=0; \
 	signoff run signoff/bse.toml --out build/signoff/bse -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -274,9 +306,66 @@ signoff: gds views
 	$(MAKE) equivalence || status=1; \
 	exit $$status
 
+signoff-engine: engine-gds engine-views
+	@status=0; \
+	signoff run signoff/bse_engine.toml --out build/signoff/bse_engine -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) engine-check || status=1; \
+	$(MAKE) engine-equivalence || status=1; \
+	exit $$status
+
+# the top's levels check reads the engine's run, so the engine is signed off first
+signoff-quad: quad-gds
+	@status=0; \
+	signoff run signoff/bse_quad.toml --out build/signoff/bse_quad -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) quad-check || status=1; \
+	$(MAKE) quad-scan-check || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	python3 scripts/check_levels.py ir --top build/signoff/bse_quad/report.json --engine build/signoff/bse_engine/report.json || status=1; \
+	$(MAKE) quad-equivalence || status=1; \
+	exit $$status
+
+# the quad's targets across its levels: memories, flat-equivalent utilization, pin order and sides, chains
+QUAD_UTILIZATION := 0.545
+quad-check: $(QUAD_BUILD)/final.def $(ENGINE_BUILD)/final.def
+	@status=0; \
+	python3 scripts/check_levels.py memories --top-def $(QUAD_BUILD)/final.def --engine-def $(ENGINE_BUILD)/final.def || status=1; \
+	python3 scripts/check_levels.py utilization --top-def $(QUAD_BUILD)/final.def --engine-def $(ENGINE_BUILD)/final.def \
+	    --expect $(QUAD_UTILIZATION) --lef $(CELL_LEFS) $(MACRO_LEFS) $(ENGINE_VIEWS)/bse_engine.lef || status=1; \
+	python3 scripts/check_levels.py pins --def $(QUAD_BUILD)/final.def || status=1; \
+	$(MAKE) quad-scan-chains || status=1; \
+	exit $$status
+
+# scan chains of the top traced through the engine's own netlist and listing, and a shift through all
+# 16 chains with the engine's routed netlist in each of the four instances
+QUAD_SCAN_FILES = --netlist $(QUAD_BUILD)/final.v --chains $(QUAD_BUILD)/scan_chains.txt \
+    --engine-netlist $(ENGINE_BUILD)/final.v --engine-chains $(ENGINE_BUILD)/scan_chains.txt
+.PHONY: quad-scan-chains quad-scan-check
+quad-scan-chains: $(QUAD_BUILD)/final.def $(QUAD_BUILD)/final.v $(ENGINE_BUILD)/final.v
+	python3 scripts/quad_scan_check.py chains $(QUAD_SCAN_FILES) --def $(QUAD_BUILD)/final.def
+quad-scan-check: $(QUAD_BUILD)/final.v $(ENGINE_BUILD)/final.v
+	python3 scripts/quad_scan_check.py shift $(QUAD_SCAN_FILES) --work $(QUAD_BUILD)/scan_shift \
+	    --simulator '$(SCAN_SHIFT_SIM)' --alias '_ASAP7_75t_(L|SL)$$=_ASAP7_75t_R'
+
+# timing of both levels' final netlists and parasitics as one design, each mode and corner in a session
+# of its own, from the sign-off runs' netlists and extraction
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_DIR := $(QUAD_BUILD)/flat_timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for session in $(FLAT_SESSIONS); do \
+	    mode=$${session%_*}; corner=$${session#*_}; \
+	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/quad_$$mode.sdc \
+	      FLAT_TOP_OUT=build/signoff/bse_quad FLAT_ENGINE_OUT=build/signoff/bse_engine FLAT_REPORT_DIR=$(FLAT_DIR) \
+	      FLAT_LIB_DIR=$(LIB_DIR) FLAT_MACRO_LIBS="$(MACRO_LIBS)" \
+	      sta -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_DIR)/$$session.log 2>&1; \
+	      echo $$? > $(FLAT_DIR)/$$session.status ) & \
+	done; wait
+	@for session in $(FLAT_SESSIONS); do \
+	    if [ "$$(cat $(FLAT_DIR)/$$session.status)" != 0 ]; then tail -5 $(FLAT_DIR)/$$session.log; fi; \
+	done
+	python3 scripts/flat_timing_check.py $(FLAT_DIR) --sessions $(FLAT_SESSIONS)
+
 clean:
 	rm -rf $(BUILD) $(LIB_DIR)
 
 FORCE:
--include flow/engine/engine.mk
--include flow/quad/quad.mk

@@ -84,7 +84,8 @@
     "fakeregfile_128x64",
     "fakeram7_256x32",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bse_engine"
   ],
   "platform": "asap7",
   "flow": {

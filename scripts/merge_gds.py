@@ -42,6 +42,41 @@ def read_with_warnings(layout, path, options):
         return caught.read().splitlines()
 
 
+def same_layout(layout, first, second):
+    for layer in layout.layer_indexes():
+        one = db.Region(first.begin_shapes_rec(layer))
+        other = db.Region(second.begin_shapes_rec(layer))
+        if not (one ^ other).is_empty():
+            return False
+    return True
+
+
+def join_copies(layout):
+    # the reader keeps a block's own copy of a library cell as NAME$1 and so on: hang its instances
+    # on NAME, then drop it, provided both have the same shapes
+    joined = 0
+    for index in list(range(layout.cells())):
+        if not layout.is_valid_cell_index(index):
+            continue
+        copy = layout.cell(index)
+        found = re.fullmatch(r"(.+)\$\d+", copy.name)
+        if not found or not layout.has_cell(found.group(1)):
+            continue
+        original = layout.cell(found.group(1))
+        if not same_layout(layout, original, copy):
+            return None
+        for parent_index in list(copy.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for instance in list(parent.each_inst()):
+                if instance.cell_index == copy.cell_index():
+                    instance.cell_index = original.cell_index()
+        if copy.parent_cells():
+            return None
+        layout.delete_cell(copy.cell_index())
+        joined += 1
+    return joined
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -49,6 +84,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the standard cells")
     parser.add_argument("--empty", default=r"fake.*", help="macros that may have no layout")
+    parser.add_argument("--join-copies", action="store_true",
+                        help="join the cells that a block's layout brings again, under a suffixed name, with the "
+                             "cells of the same name and layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -87,9 +125,15 @@ def main():
     if missing:
         sys.exit(f"cells without a layout: {' '.join(sorted(missing))}")
 
+    if args.join_copies:
+        joined = join_copies(layout)
+        if joined is None:
+            sys.exit("a block's copy of a cell differs from the cell of its name")
+        print(f"joined {joined} copies of cells")
+
     layout.write(args.out)
     print(f"wrote {args.out}: top {top.name}, {top.child_instances()} instances, "
-          f"{layout.cells()} cells")
+          f"{sum(1 for _ in layout.each_cell())} cells")
 
 
 if __name__ == "__main__":

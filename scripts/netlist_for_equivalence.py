@@ -6,12 +6,43 @@ import re
 import sys
 
 
+def connection_width(expression):
+    # bits of a connection: a concatenation's items, a net's range, else one bit
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return sum(connection_width(item) for item in split_items(expression[1:-1]))
+    found = re.search(r"\[(\d+):(\d+)\]$", expression)
+    if found and not expression.startswith("\\"):
+        return abs(int(found.group(1)) - int(found.group(2))) + 1
+    found = re.fullmatch(r"(\d+)'[bdhBDH]\w+", expression)
+    if found:
+        return int(found.group(1))
+    return 1
+
+
+def split_items(text):
+    # commas at the outer level only; escaped names end at a blank
+    items, depth, start = [], 0, 0
+    for index, char in enumerate(text):
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        elif char == "," and depth == 0:
+            items.append(text[start:index])
+            start = index + 1
+    items.append(text[start:])
+    return [item for item in items if item.strip()]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--remove-port", action="append", default=[], help="output port to turn into a wire")
     parser.add_argument("--drop-cell", action="append", default=[], help="master name pattern (regex) of cells to leave out")
+    parser.add_argument("--tie-low", action="append", default=[], metavar="MASTER.PIN",
+                        help="input pin of every instance of a master to connect to 0 in place of its net")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -33,8 +64,29 @@ def main():
         statement = re.compile(r"^\s*(%s)\s+\S+\s*\(.*?\);\s*$\n?" % pattern, re.M | re.S)
         text, count = statement.subn("", text)
         dropped += count
+
+    # tied pins: the pin's connection on every instance of the master, whatever its nets
+    tied = 0
+    for item in args.tie_low:
+        master, _, pin = item.partition(".")
+        statement = re.compile(r"^(\s*%s\s+\S+\s*\()(.*?)(\);)" % re.escape(master), re.M | re.S)
+        connection = re.compile(r"\.%s\s*\(([^()]*)\)" % re.escape(pin))
+        instances = statement.findall(text)
+        if not pin or not instances or not all(connection.search(body) for _, body, _ in instances):
+            print(f"--tie-low {item}: no such master, or an instance without the pin", file=sys.stderr)
+            return 1
+
+        def tie(match):
+            body = connection.sub(lambda m: f".{pin}({{{connection_width(m.group(1))}{{1'b0}}}})", match.group(2), count=1)
+            return match.group(1) + body + match.group(3)
+
+        text, count = statement.subn(tie, text)
+        tied += count
     open(args.output, "w").write(text)
-    print(f"{args.output}: {len(args.remove_port)} ports removed, {dropped} cells dropped")
+    if args.tie_low:
+        print(f"{args.output}: {len(args.remove_port)} ports removed, {dropped} cells dropped, {tied} pins tied low")
+    else:
+        print(f"{args.output}: {len(args.remove_port)} ports removed, {dropped} cells dropped")
     return 0
 
 
