@@ -581,13 +581,27 @@ yet taken the first. The dispatcher's pacing already spaces the starts of
 32 KiB blocks by 36,468 cycles, so the late ``idle`` costs no throughput.
 
 The input slice of the dispatcher stays at the input pins, because ``s_axis``
-had only 82 ps of setup slack at SS in ``bse``. Of the 714 ps period, each
-engine pin gives the top side and the wire 250 ps (35%). The top side is a
-slice register within about 30 um of the pin, whose clock-to-output and wire
-take under 100 ps at SS. The engine keeps 464 ps for its own path from or to
-the pin. These budgets are the engine's input and output delays in its
-constraints, and the top is timed through the engine's Liberty model, which
-carries the engine's own part of each path.
+had only 82 ps of setup slack at SS in ``bse``. The 714 ps period is split at
+each engine pin group between the top side with the wire and the engine. The
+top side of every pin is a slice register or the reset register within about
+30 um of the pin, whose clock-to-output and wire take about 100 ps at SS.
+
+=============================  ===========  ===========  ===============================================
+Engine pins                    Top side     Engine       Reason
+=============================  ===========  ===========  ===============================================
+inputs (start, bytes, ready)   25%, 178 ps  536 ps       ``start_valid`` and ``out_ready`` fan out into
+                                                         the engine's control and had about 40 ps to
+                                                         spare at 35% after synthesis
+outputs                        35%, 250 ps  464 ps       driven straight from registers (about 95 ps)
+``rst_n``                      15%, 107 ps  607 ps       reaches every register of the engine, and
+                                                         missed by 121 ps at 35%
+scan inputs, ``scan_en``       25%          75%          functional mode; 3 ns each way in shift
+=============================  ===========  ===========  ===============================================
+
+These budgets are the engine's input and output delays in its constraints.
+The top is timed through the engine's Liberty model, which carries the
+engine's part of each path, and a flat timing run of both levels' final
+netlists and parasitics checks every path across the boundary.
 
 Clock and reset across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,16 +633,37 @@ top's tree and the engine's tree are balanced only to one level's skew.
 Frame and outline
 ~~~~~~~~~~~~~~~~~
 
-The engine's frame is sized first, from a trial placement and global route
+The engine's frame is sized first, from trial placements and global routes
 of one engine in its frame, and the outline follows from four frames in a
-row across the north of the core and a strip of about 30 um below them. A
-frame of 118 x 290 um, which an outline at 62% of the flat equivalent would
-give, leaves about 9,600 um2 of rows below the 166.6 um symbol-buffer band for
-6,800 um2 of cells, a local density of 71%, where ``bse`` routed only at a
-placement density of 0.58 with a strip of at least 40 um under its small
-memories. The frame is therefore made taller, and the flat-equivalent
-utilization of the quad (standard cells, taps and memories of all levels
-over the core) is below the 62% of ``bse``.
+row across the north of the core and a strip below them.
+
+==============================  ======================  ===============================================
+Item                            Value                   Derivation
+==============================  ======================  ===============================================
+band width                      111.48 um               4 x 20.33 um buffers, two 14 um channels, halos
+engine die width                129.60 um               band, halos and 2.16 um margins, rounded up to
+                                                        six 21.6 um pitches of the top's M8 and M9
+engine core height              307.80 um               166.6 um band, 10.8 um gap, halos, 84 um codes
+                                                        memory and a 44 um logic strip, on 1,140 rows
+engine die                      129.60 x 312.12 um      40,451 um2
+top core                        518.40 x 345.60 um      four frames and a 32.4 um strip, 3:2
+top die                         522.72 x 349.92 um      2.16 um margins, 182,910 um2
+==============================  ======================  ===============================================
+
+A frame of 118 x 290 um, which an outline at 62% of the flat equivalent
+would give, leaves about 9,600 um2 of rows below the band for 6,800 um2 of
+cells, a local density of 71%, where ``bse`` routed only at a placement
+density of 0.58. The trials placed the engine at that density. With 6 um
+channels between the small memories, four gcell edges were over the routing
+reserve, and 9 um channels left none. A 26 um logic strip (core 289.7 um
+tall, about the plan's frame) left nine router faults and a 35 um strip
+three, and only the 44 um strip routed clean. The seven small memories stand
+in one row under the band, and each is moved so that its pin column falls
+between the M3 and M5 tracks, which the router needed at the count memories.
+The engine's rows hold 49% cells, and the quad's flat-equivalent
+utilization (standard cells, taps and memories of all levels over the core)
+is below the 62% of ``bse``, because the frame's height is set by the band
+and the logic strip and not by the engine's cell area.
 
 Inside a frame the four symbol buffers stand as two facing pairs around
 routing channels across the engine's north, and the seven small memories and
