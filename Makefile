@@ -245,6 +245,17 @@ equivalence: $(BUILD)/eq/pass
 include flow/engine/engine.mk
 include flow/quad/quad.mk
 
+# the README's pictures of both levels, drawn from their final DEFs
+.PHONY: picture-levels
+picture-levels: $(ENGINE_BUILD)/final.def $(QUAD_BUILD)/final.def flow/picture.tcl flow/quad/picture.tcl
+	QT_QPA_PLATFORM=offscreen BSE_LIB_DIR=$(LIB_DIR) BSE_PICTURE_DEF=$(ENGINE_BUILD)/final.def \
+	    BSE_PICTURE=$(abspath doc/images/bse_engine_layout.png) BSE_PICTURE_RESOLUTION=0.3 \
+	    openroad -no_init flow/picture.tcl > $(ENGINE_BUILD)/picture_doc.log 2>&1
+	cd $(QUAD_BUILD) && QT_QPA_PLATFORM=offscreen QUAD_LIB_DIR=$(abspath $(LIB_DIR)) QUAD_ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) \
+	    QUAD_PICTURE_DEF=final.def QUAD_PICTURE=$(abspath doc/images/bse_quad_layout.png) QUAD_PICTURE_RESOLUTION=0.8 \
+	    QUAD_PICTURE_LAYERS="M9" openroad -no_init $(abspath flow/quad/picture.tcl) > picture_doc.log 2>&1
+	@test -s doc/images/bse_engine_layout.png && test -s doc/images/bse_quad_layout.png
+
 # what every landing runs: model, builder unit test, macro pins, reset check, then the flat block and
 # the two levels of the four-engine top side by side, each at full size through detailed routing
 ci:
