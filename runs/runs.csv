@@ -20,3 +20,13 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 019,594da93,2,routed,0.0,0.0,7.4,0 over reserve / 0 over capacity,0,83703,49070,channels 11.28 and 4.62 um at density 0.58; flow slack +31.8 ps setup and +7.4 ps hold; sign-off subset (routing slack electrical) and the project's checks pass
 020,dd29743,2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,clean checkout make signoff with --record: SIGNOFF PASS with 29 passed; setup +37.3 ps at SS and hold +7.7 ps at FF; drop 1.85%; power 177.9 mW; 95425 placed cells; utilization 63.2%
 021,0905791 (layout of dd29743),2,release,0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,signoff --release after make views and make commit-views on run 020's clean checkout: SIGNOFF PASS with 30 passed; lock rebuilt and record pass
+022,395a62a,2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse from a clean checkout after the engine's scan ports (make signoff): SIGNOFF PASS with 29 passed; synthesized netlist byte-identical to release 1.1's; every figure as run 020; 4050 s
+023a,working tree before 6c50630,engine,global route,0.0,0.0,,4 edges over reserve,,38348,,bse_engine trial: 6 um channels between the small memories; edges over by one track on M6 at the east count memory
+023b,working tree before 6c50630,engine,routed,0.0,0.0,,0 over reserve,69,38348,,bse_engine trial: 9 um channels; 69 router faults at one count memory whose pin column sat on an M3 track
+023c,working tree before 6c50630,engine,routed,0.0,0.0,,0 over reserve,1467,38348,,bse_engine trial: every small memory's pins on M5 tracks; faults at all four count memories
+023d,working tree before 6c50630,engine,routed,0.0,0.0,,0 over reserve / tightest gcell 100%,9,38348,,bse_engine trial: 26 um logic strip (core 289.7 um tall as the plan's frame)
+023e,working tree before 6c50630,engine,routed,0.0,0.0,,0 over reserve,3,38348,,bse_engine trial: 35 um logic strip (core 298.6 um)
+023f,working tree before 6c50630,engine,routed,0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38348,23941,bse_engine: 44 um strip and memory pins between the M3 and M5 tracks; flow slack +72.8 ps setup and +10.4 ps hold; frame 129.6 x 312.12 um
+023,working tree before 6c50630,engine,sign-off (routed),0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38348,23941,bse_engine first full sign-off: 25 passed; structure (start_length unread) mutants and record failed; bench was the two-engine list
+024,6c50630 (layout of 023f),engine,sign-off (routed),0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38293,23941,bse_engine with the quad's bench and --record: 26 passed; mutants 83.3% (25 of 30) against 85%; setup +78.6 ps SS; hold +10.4 ps FF; drop 0.87/0.93% of 2.0%; 86.5 mW
+025,269f3f4,2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse from a clean checkout after the bench changes: 28 passed; record failed on the bench's two new figures (blocks_in_flight 3 and turnaround_cycles 225066) that runs/signoff.csv lacked; 4475 s
