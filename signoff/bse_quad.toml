@@ -88,7 +88,7 @@ modes = ["shift"]
 reason = "asynchronous reset inputs, held inactive by the tester while the chains shift"
 
 # a dispatcher that holds block 4 until block 3's status word has left keeps four blocks in flight
-# and every block's time, and only the turnaround shows it
+# and every block's time, and only the turnaround shows it; the workload run fails on it
 [[fault]]
 patch = "tests/faults/hold_block4.patch"
-fails = "goals:bench_turnaround_cycles"
+fails = "bench"

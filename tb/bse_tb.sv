@@ -864,6 +864,11 @@ module bse_tb;
       $display("FIGURE block_cycles %0d", block_cycles);
       $display("FIGURE blocks_in_flight %0d", blocks_in_flight);
       $display("FIGURE turnaround_cycles %0d", turnaround_cycles);
+      // a block's time and the turnaround both stay within the cycle budget of the longest block
+      if (block_cycles > 6 * longint'(longest_block) + 40000)
+        fail($sformatf("block time %0d cycles is over the budget of %0d", block_cycles, 6 * longint'(longest_block) + 40000));
+      if (turnaround_cycles > 6 * longint'(longest_block) + 40000)
+        fail($sformatf("turnaround %0d cycles is over the budget of %0d", turnaround_cycles, 6 * longint'(longest_block) + 40000));
     end
     $display("BENCH PASS");
     $finish;
