@@ -665,6 +665,9 @@ utilization (standard cells, taps and memories of all levels over the core)
 is below the 62% of ``bse``, because the frame's height is set by the band
 and the logic strip and not by the engine's cell area.
 
+The quad's outline is frozen with its RTL: die 522.72 x 349.92 um (182,910
+um2), core 518.40 x 345.60 um, and the engine's die 129.60 x 312.12 um.
+
 Inside a frame the four symbol buffers stand as two facing pairs around
 routing channels across the engine's north, and the seven small memories and
 the logic are below them. All engine pins are on its south edge. In the

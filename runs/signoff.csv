@@ -28,3 +28,18 @@ bse_engine,setup_slack_ns,0.078611
 bse_engine,synth_cells,38293
 bse_engine,timed_endpoints,38732
 bse_engine,wire_length_um,303736
+bse_quad,bench_block_cycles,225071
+bse_quad,bench_blocks_in_flight,5
+bse_quad,bench_turnaround_cycles,225068
+bse_quad,cell_area_um2,1955.43
+bse_quad,core_area_um2,16796.2
+bse_quad,die_area_um2,182910
+bse_quad,excepted_endpoints,202
+bse_quad,exceptions,16
+bse_quad,hold_slack_ns,0.006101
+bse_quad,max_delays_ns,0.714
+bse_quad,period_ns,0.714
+bse_quad,setup_slack_ns,0
+bse_quad,synth_cells,9214
+bse_quad,timed_endpoints,11850
+bse_quad,wire_length_um,149125
