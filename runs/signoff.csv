@@ -1,5 +1,7 @@
 name,figure,value
 bse,bench_block_cycles,225069
+bse,bench_blocks_in_flight,3
+bse,bench_turnaround_cycles,225066
 bse,cell_area_um2,14602.7
 bse,core_area_um2,77678.7
 bse,die_area_um2,80155
