@@ -153,8 +153,10 @@ their plusargs (``test=NAME``).
      - The frame is sized from the engine's own trial placement and global
        route, and the outline follows from four frames and the strip. The
        specification gives both and the flat-equivalent utilization.
-     - The engine's trial placement and global route with no edge over the
-       routing reserve, and the floorplan check on the quad's outline
+     - The engine's trial placements and routes (runs 023a to 023f: the
+       plan's frame left router faults, a 44 um strip none) with no edge over
+       the routing reserve, and ``make quad-check`` on the quad's outline
+       (flat-equivalent utilization 54.6%)
    * - Q2
      - A boundary fault holds block 4 until block 3's status word has left.
        Four blocks are in flight and every block meets its cycle goal, but
@@ -176,9 +178,9 @@ their plusargs (``test=NAME``).
      - The engine's RTL declares its scan ports with ``scan_out`` tied low,
        ``bse`` ties them off, the engine's configuration lists them as
        inserted, and ``bse`` is signed off again.
-     - The quad's gate simulation of its final netlist, the engine's
-       equivalence proof, and a sign-off of ``bse`` from the same head with
-       an unchanged netlist
+     - The quad's gate simulation of its final netlist (run 026), the
+       engine's equivalence proof, and sign-off of ``bse`` from the same head
+       with a byte-identical netlist (runs 022 and 028)
    * - Q4
      - With the dispatcher of ``bse``, engine 3 of the quad is 240 um from the
        dispatcher, and the choice of an engine, ``start_valid`` and the

@@ -32,4 +32,4 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 025,269f3f4,2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse from a clean checkout after the bench changes: 28 passed; record failed on the bench's two new figures (blocks_in_flight 3 and turnaround_cycles 225066) that runs/signoff.csv lacked; 4475 s
 026,484820b,quad,sign-off (routed),0.0,0.0,6.1,0 over reserve / 0 over capacity,0,9214,,bse_quad first full pass with --record: 26 passed; power and ir stop on the locked memory power entries; levels fails with the engine's mutants; faults failed on its configuration (fixed after); setup 0 ps at a lockup latch by borrowing; hold +6.1 ps FF; mutants 26 of 30; 2676 s
 027,8c855e8 (layouts of 024 and 026),quad,flat timing,0.0,0.0,3.8,,,162080,,both levels' final netlists and parasitics in sta: setup met in every session (0 ps at a lockup latch; +114.8 ps func FF); hold +13.2 ps SS and +3.8 ps FF func; +5.6 ps FF shift; 0 unannotated drivers with loads; 351 s
-028,fb8f954,2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse from a clean checkout with --record: SIGNOFF PASS with 28 passed (record recording); the bench's two new figures written to runs/signoff.csv; every other figure as run 020; 3779 s
+028,fb8f954,2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse in run 022's checkout with --record: SIGNOFF PASS with 28 passed (record recording); the bench's two new figures written to runs/signoff.csv; every other figure as run 020; 3779 s

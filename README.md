@@ -6,7 +6,10 @@ compressor. It takes Burrows-Wheeler output in blocks of up to 32 KiB on one
 and six-table Huffman coding, and returns one bzip2 block per input block on a
 second 64-bit AXI4-Stream through an asynchronous FIFO. It is one flat block,
 `bse`, on ASAP7 with the yield-approved cell list, at 1.4 GHz (`core_clk`) and
-1.0 GHz (`out_clk`), with two engines and 22 SRAM macros.
+1.0 GHz (`out_clk`), with two engines and 22 SRAM macros. The four-engine
+derivative `bse_quad`, with the same ports and 44 SRAM macros, is built as
+two levels, the engine `bse_engine` hardened once and placed four times, and
+has reached its first full pass and its RTL freeze (see below).
 
 ![routed bse](doc/images/bse_layout.png)
 
@@ -17,13 +20,17 @@ canonical codes one table at a time with one set of 17 next-code registers
 (specification, Code assignment), and the layout was closed again at the
 frozen outline with the smaller netlist (runs 013 to 020, before and after in
 `runs/013-builder-recovery.rst`). The figures below are from run 020, a
-clean-checkout `make signoff SIGNOFF_FLAGS=--record` of commit dd29743.
+clean-checkout `make signoff SIGNOFF_FLAGS=--record` of commit dd29743. Run 028, a sign-off of
+commit fb8f954 in run 022's clean checkout after the engine's scan ports and the bench's
+engine count, gave `SIGNOFF PASS` with the same figures and recorded the
+bench's two new ones.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | RTL freeze | afc0776 | 008 | RTL and outline frozen; run 008 on commit a2d46cd gave `SIGNOFF PASS` with 28 passed |
 | 1.0 | 1f453f1 (figures from cef699d) | 011, 012 | `SIGNOFF PASS bse: 30 passed` (`signoff run --release`) |
 | 1.1 | 0905791 (figures from dd29743) | 020, 021 | `SIGNOFF PASS bse: 30 passed` (`signoff run --release`) |
+| bse_quad RTL freeze | f0cde97 | 026 | RTL and outline of the four-engine derivative frozen after its first full pass; not signed off |
 
 The frozen outline is the one that 62% utilization gave at the first
 two-engine synthesis (run 003): core 341.28 x 227.61 um, die 345.60 x
@@ -69,6 +76,71 @@ with its bypass with +69.3 ps and the new code write-back with +59.2 ps, and
 the congestion at the memories is gone (`runs/009-logic-channels.rst`,
 `runs/013-builder-recovery.rst`).
 
+## Four-engine derivative `bse_quad`
+
+![routed bse_quad](doc/images/bse_quad_layout.png) ![routed bse_engine](doc/images/bse_engine_layout.png)
+
+`bse_quad` (top module `bse_quad`, ports as `bse`) places four copies of the
+hardened engine `bse_engine` across the north of its core, with the
+dispatcher, arbiter, FIFO and a two-entry register slice on every engine
+handshake in a strip below them (specification, Four-engine derivative).
+Both levels are routed to GDS and have had a full sign-off run in both
+modes; neither is signed off. The RTL and the outline (die 522.72 x 349.92
+um, engine die 129.60 x 312.12 um) are frozen at f0cde97. The figures below
+come from runs 024 (engine), 026 (top) and 027 (flat timing), on the
+layouts of commits 6c50630 and 484820b, which later commits leave unchanged;
+the record is `runs/022-quad-first-pass.rst`.
+
+| Level | Stage reached | Sign-off | Run |
+|---|---|---|---|
+| `bse_engine` | routed, GDS, views (LEF, Liberty SS TT FF, netlist, SPEF) | 26 passed; mutants 25 of 30 against 26 | 024 |
+| `bse_quad` | routed, GDS merged with the engines' | 26 passed; power and ir stop on the locked memory power entries; levels follows the engine | 026 |
+
+| Target | Limit | Result | Run | State |
+|---|---|---|---|---|
+| throughput | 4 blocks in flight, block and turnaround at most 236,608 cycles | 5 in flight, 225,071 and 225,068 cycles (0.815 GB/s on 32 KiB blocks at that turnaround) | 026, `test=workload` | met |
+| cells | engine at most 78,000, top at most 15,000 | 38,293 and 9,214 synthesized; 162,080 at all levels | 024, 026 | met |
+| setup, both modes, SS TT FF, 5% OCV | no negative slack | engine +78.6 ps; top 0 ps at a lockup latch that borrows; `s_axis` +14.5 ps in the flow's timer on sign-off's parasitics | 024, 026 | met |
+| hold, both modes, SS TT FF | no negative slack | engine +10.4 ps, top +6.1 ps at FF | 024, 026 | met |
+| flat timing across the boundary, both modes, SS and FF | no negative slack, every loaded net annotated | setup met (0 ps at a latch, +114.8 ps func FF), hold +3.8 ps func FF, 0 unannotated | 027, `make flat-timing` | met |
+| static IR drop | engine 2.0%, top 1.0%, sum 3% per rail | engine 0.87% VDD, 0.93% VSS; top not measured by sign-off (stand-in 1.55% VDD, 0.79% VSS, an estimate) | 024, 026 | open (pending) |
+| memories placed | 44 | 44 | 026, `make quad-check` | met |
+| outline | 3:2, long edge south | core 518.40 x 345.60 um, flat-equivalent utilization 54.6% | 026, `make quad-check` | met, frozen |
+| pins | order and edges of `bse` | pass | 026, `make quad-check` | met |
+| scan | 16 chains within 5%, shift through every chain | 2,459 to 2,460 flops, 33 lockup latches, shift passes through the engines' netlists | 026, `make quad-scan-check` | met |
+| routing, DRC, LVS | clean router, sign-off decks | 0 router violations at both levels, DRC and LVS pass | 024, 026 | met |
+| bench, coverage, mutants (top) | pass, 90%, 85% and 70% | pass; 99.8% and 99.7%; 26 of 30 and 18 of 20 | 026 | met |
+| equivalence | proved | EQUIVALENT at both levels, the engines compared at their pins at the top | CI at 016afa4 | met |
+| planted turnaround fault | fails a check | the workload run fails (sign-off `faults` passes) | after 026, `--only faults` | met |
+
+Power and IR figures rest on the memories' typical-only Liberty and are
+estimates. The top's Liberty model of the engine carries its clock insertion
+(227 ps mean at SS), and the top's tree puts the engines' registers within
+14.4 ps before and 12.9 ps after the top's mean at SS.
+
+What is open for `bse_quad`:
+
+- The top's power and IR checks stop, because the locked limits give a power
+  for each memory type and the memories are inside the engine, not macros of
+  the top's layout. The limit was not edited. A copy of the configuration
+  without those entries read 1.55% on VDD against the top's 1.0%, so the
+  grid misses as well, and the sum of both levels' drops (`scripts/check_levels.py ir`)
+  cannot be taken by sign-off's figures.
+- The engine catches 25 of its 30 mutants against 26 (survivors 2, 7, 11,
+  27 and 33, none with a test yet), so its run fails, and the top's `levels`
+  check fails with it.
+- `s_axis` has 14.5 ps of setup at SS (82 ps in `bse`), and hold across the
+  hierarchy is 3.8 ps at FF in the flat run.
+- The top's mutant survivors 3, 5, 9 (a slice's `main_free` without
+  `main_valid`), 29, 90 and 109 have no test that catches them.
+- `blocks_in_flight` reads 5 for a few cycles of each block, because block
+  *k* + 4's header is accepted before block *k*'s status word leaves the
+  FIFO; the turnaround figure is the one that bounds the rate.
+- The scan shift simulation has no delays, so it shows the lockup latches in
+  place, not their timing. The engine's views are not committed under
+  `views/`.
+- Closure and release 2.0 are not started.
+
 ## What is open
 
 - Four mutants survive within the bars (run 020). The emitter's clock-hold
@@ -85,10 +157,11 @@ the congestion at the memories is gone (`runs/009-logic-channels.rst`,
   in flip-flops). The 5,864-cycle bound of a rebuild assumes that the merge
   never waits for a node after its first five cycles, which every test
   showed and nothing proves.
-- Only two engines are built. After the recovery three engines come to
+- `bse` builds two engines. After the recovery three engines come to
   122,222 synthesized cells and four to 161,733 (trial syntheses, no
-  layout), over the about 110,000 cells of one sign-off level. The sustained
-  rate is therefore 0.39 GB/s on 32 KiB blocks.
+  layout), over the about 110,000 cells of one sign-off level, so `bse`
+  sustains 0.39 GB/s on 32 KiB blocks. The four engines are built as the
+  two-level `bse_quad` below.
 - Macro timing and power rest on the kit's typical-only Liberty of the
   memories, so every figure that involves a macro is an estimate. The
   specification's IR figures for the memories are added to that Liberty's own
@@ -107,37 +180,51 @@ the congestion at the memories is gone (`runs/009-logic-channels.rst`,
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, the code-length builder's unit test (1,200 seeded cases against the
-model), the macro pin check, the four-state reset simulation, the bench with
-coverage and mutants under the sign-off command, the whole flow at full size
-to GDS, the sign-off command's routing and slack checks on the routed layout
-(an unrouted net, a router rule violation or negative slack fails it unless
-`signoff/pending` lists it), the floorplan, layout and cell checks, the early
-sign-off run, the scan shift through every chain and the equivalence proof of
-the routed netlist. It took 26 minutes from a clean checkout with an empty
-`HOME` (commit 0905791).
+model), the macro pin check and the four-state reset simulation, then two
+halves side by side. For `bse`: the bench with coverage and mutants under
+the sign-off command, the whole flow at full size to GDS, the sign-off
+command's routing and slack checks on the routed layout (an unrouted net, a
+router rule violation or negative slack fails it unless `signoff/pending`
+lists it), the floorplan, layout and cell checks, the early sign-off run,
+the scan shift through every chain and the equivalence proof of the routed
+netlist. For the two levels of `bse_quad`: the quad's bench under the
+sign-off command, the engine's flow through detailed routing and its views,
+its routing and slack checks, early run, frame and chain checks and proof,
+then the top's flow on those views through detailed routing, its routing and
+slack checks, early run, memory, utilization, pin and chain checks, the scan
+shift through all 16 chains with the engines' netlist in them, and its
+proof. It took 29 minutes (1,720 s) from a clean checkout with an empty
+`HOME` (commit 016afa4).
 
 `make unit-counts` counts cells and registers by unit in the synthesized
 netlist (`scripts/unit_counts.py`; registers and memories by instance path,
 gates given to the unit of the nearest register, memory or port that they
 feed), as tabled in `runs/013-builder-recovery.rst`.
 
-`make signoff` rebuilds what has changed up to the GDS and the views, then
-runs the whole sign-off command and the project's own checks; it took 71
-minutes from a clean checkout (run 020) and is not part of CI, and
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` writes the
-hand-off views (see `doc/integration.rst`), and `make commit-views` copies
-the abstract and the models to `views/`. `make path-classes` gives the worst
-slack of each path class at sign-off's parasitics, and `make congestion-map`
-draws the global route's demand. Each stage saves its database in `build/bse/` and
-reruns only when the content of its inputs changes.
+`make signoff` signs off every level from what has changed up to the GDS
+and the views: `make signoff-bse` (68 minutes from a clean checkout, run
+022), then `make signoff-engine` (52 minutes, run 024) and `make
+signoff-quad` (45 minutes, run 026, then the flat timing run of 6 minutes
+and the scan shift of 4), each with the project's own checks. It is not part
+of CI, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` writes the
+hand-off views of `bse` (see `doc/integration.rst`), `make engine-views` the
+engine's, and `make commit-views` copies `bse`'s abstract and models to
+`views/`. `make path-classes` gives the worst
+slack of each path class at sign-off's parasitics, `make congestion-map`
+draws the global route's demand, and `make picture-levels` draws both levels
+of `bse_quad`. Each stage saves its database in `build/bse/`,
+`build/bse_engine/` or `build/bse_quad/` and reruns only when the content of
+its inputs changes.
 
 The project needs the machine's `signoff` command, which is the sign-off of
 this design (only `SIGNOFF PASS` counts as signed off), and the synthesis,
 layout, equivalence and simulation tools listed with their versions and steps
 in `tools/README.rst`. Open tools (OpenROAD for pictures, KLayout for the GDS
 merge, Verilator for the bench) are used as installed, and the ASAP7 kit is
-read from its installed location. The design is flat, so no flat timing run
-across a hierarchy is needed: sign-off times the whole block in one piece.
+read from its installed location. `bse` is flat and sign-off times it in one
+piece. The top of `bse_quad` is timed by the engine's Liberty model, so `make
+flat-timing` times both levels' final netlists and parasitics together in
+OpenSTA's `sta`.
 
 ## Documents
 
@@ -145,5 +232,6 @@ across a hierarchy is needed: sign-off times the whole block in one piece.
 - `doc/interface.rst`: ports, packets, order and reset behaviour
 - `doc/integration.rst`: clocks, budgets, pins, power, resets and hand-off views
 - `doc/design_review.rst`: review findings and the test or run that covers each
+- `runs/022-quad-first-pass.rst`: the first full pass of `bse_quad` at both levels
 - `runs/`: the run table, the records of runs that decided something, and `signoff.csv`, the figures of the recorded sign-off run
 - `views/`: the committed LEF abstract and timing models, generated by `make views`
