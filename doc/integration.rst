@@ -288,3 +288,27 @@ This holds for the power and the static drop, for the models' internal paths
 through the memories and for their minimum period. No stream port reaches a
 memory without a register between, so the port timing tables do not rest on
 the memories' views.
+
+Four-engine derivative
+----------------------
+
+``bse_quad`` has the ports, pin order, clocks, resets, modes and port budgets
+of ``bse`` on a die of 522.72 x 349.92 um, and is not yet signed off (see the
+README). It is delivered as two levels. The top's GDS holds four placements
+of the engine ``bse_engine`` (die 129.60 x 312.12 um, all pins on its south
+edge, supply pins on M7), merged with the engine's own GDS, and its netlist
+instantiates the engine as ``g_engine[0..3].u_engine``. A flat netlist for
+timing or simulation is the top's netlist with the engine's netlist read
+beside it, and the engine's SPEF is read once for each instance.
+
+``make engine-views`` writes the engine's abstract, netlists and Liberty and
+SPEF at SS, TT and FF into ``build/bse_engine/views/``, each model from an
+SDC without a driving cell on the clock and in a session of one corner. The
+models carry the engine's clock insertion (227 ps mean at SS, 134 ps at FF,
+run 024), against which the top's tree is balanced. The engine's scan ports
+``scan_in[3:0]`` and ``scan_out[3:0]`` are stitched into the top's 16 chains
+through lockup latches, so the top's scan interface is that of ``bse``, with
+chains of 2,459 to 2,460 flops.
+
+The static drop is shared between the levels: 2.0% per rail inside an
+engine and 1.0% in the top. The top's M9 straps carry its supply pins.
