@@ -193,8 +193,8 @@ its routing and slack checks, early run, frame and chain checks and proof,
 then the top's flow on those views through detailed routing, its routing and
 slack checks, early run, memory, utilization, pin and chain checks, the scan
 shift through all 16 chains with the engines' netlist in them, and its
-proof. It took 29 minutes (1,720 s) from a clean checkout with an empty
-`HOME` (commit 016afa4).
+proof. It took 24 minutes (1,427 s) from a clean checkout with an empty
+`HOME` (commit a988869), and 29 minutes at 016afa4.
 
 `make unit-counts` counts cells and registers by unit in the synthesized
 netlist (`scripts/unit_counts.py`; registers and memories by instance path,
