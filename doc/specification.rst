@@ -682,6 +682,10 @@ Power grid and static drop
 Each engine has its own grid from the M1 rails up to M7, and its M7 straps are
 its power pins. The top's M8 and M9 straps cross the whole core, drop onto
 the engines' M7 pins, and feed the strip's own grid of M1 to M7. The static
-drops of the two levels add, so the 3% per rail is shared as 2.0% inside an
-engine and 1.0% in the top. Each level's sign-off judges its own share, and a
-project check holds the sum of the two levels' drops per rail to 3%.
+drops of the two levels add, so the 3% per rail is shared as 1.2% inside an
+engine and 1.8% in the top. The top takes the larger share because its current
+enters through the bumps' M9 points and crosses the core on M8 and M9 to every
+engine, while an engine's grid carries only its own load from its M7 pins (run
+024 measured 0.87% on VDD and 0.93% on VSS inside an engine). Each level's
+sign-off judges its own share, and a project check holds the sum of the two
+levels' drops per rail to 3%.

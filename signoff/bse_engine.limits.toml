@@ -15,7 +15,7 @@ name = "FF"
 role = "fast"
 
 [limits]
-ir_drop_pct = 2.0                 # the engine's share of 3% per rail; bse_quad's own grid has 1.0
+ir_drop_pct = 1.2                 # the engine's share of 3% per rail; bse_quad's own grid has 1.8
 
 [routing]
 top_layer = "M7"                  # M8 and M9 belong to the top's power grid
@@ -41,3 +41,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"           # frame frozen with bse_quad's outline: die 129.60 x 312.12 um
+min = 40450
+max = 40452

@@ -14,17 +14,13 @@ name = "FF"
 role = "fast"
 
 [limits]
-ir_drop_pct = 1.0                 # the top's share of 3% per rail; each engine has 2.0
+ir_drop_pct = 1.8                 # the top's share of 3% per rail; each engine has 1.2
 
 [routing]
 top_layer = "M7"                  # M8 and M9 carry power only
 
-[power]
-macro_mw.fakeram7_2048x39 = 2.5
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeram_256x128 = 1.2
-macro_mw.fakeram_256x64 = 1.2
+# the memories are inside bse_engine, whose own run adds their power, so each engine
+# counts here with that run's power
 
 [timing]
 max_delay_ns = 0.714              # crossings and asynchronous inputs
@@ -94,3 +90,8 @@ min = 4
 [[goal]]
 figure = "bench_turnaround_cycles" # header of block k to header of block k + 4: 0.776 GB/s
 max = 236608
+
+[[goal]]
+figure = "die_area_um2"           # outline frozen at the derivative's RTL freeze: die 522.72 x 349.92 um
+min = 182909
+max = 182911
