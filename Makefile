@@ -245,15 +245,15 @@ equivalence: $(BUILD)/eq/pass
 include flow/engine/engine.mk
 include flow/quad/quad.mk
 
-# the README's pictures of both levels, drawn from their final DEFs
+# the README's pictures of both levels: the engine from its final DEF, the quad from its merged GDS with
+# the engines' cells and the memories' outlines
 .PHONY: picture-levels
-picture-levels: $(ENGINE_BUILD)/final.def $(QUAD_BUILD)/final.def flow/picture.tcl flow/quad/picture.tcl
+picture-levels: $(ENGINE_BUILD)/final.def $(QUAD_BUILD)/final.gds flow/picture.tcl scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen BSE_LIB_DIR=$(LIB_DIR) BSE_PICTURE_DEF=$(ENGINE_BUILD)/final.def \
 	    BSE_PICTURE=$(abspath doc/images/bse_engine_layout.png) BSE_PICTURE_RESOLUTION=0.3 \
 	    openroad -no_init flow/picture.tcl > $(ENGINE_BUILD)/picture_doc.log 2>&1
-	cd $(QUAD_BUILD) && QT_QPA_PLATFORM=offscreen QUAD_LIB_DIR=$(abspath $(LIB_DIR)) QUAD_ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) \
-	    QUAD_PICTURE_DEF=final.def QUAD_PICTURE=$(abspath doc/images/bse_quad_layout.png) QUAD_PICTURE_RESOLUTION=0.8 \
-	    QUAD_PICTURE_LAYERS="M9" openroad -no_init $(abspath flow/quad/picture.tcl) > picture_doc.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --gds $(QUAD_BUILD)/final.gds --lef $(MACRO_LEFS) \
+	    --layers $(PLATFORM)/KLayout/asap7.lyp --width 800 --out doc/images/bse_quad_layout.png
 	@test -s doc/images/bse_engine_layout.png && test -s doc/images/bse_quad_layout.png
 
 # what every landing runs: model, builder unit test, macro pins, reset check, then the flat block and
@@ -325,7 +325,7 @@ signoff-engine: engine-gds engine-views
 	exit $$status
 
 # the top's levels check reads the engine's run, so the engine is signed off first
-signoff-quad: quad-gds
+signoff-quad: quad-gds quad-views
 	@status=0; \
 	signoff run signoff/bse_quad.toml --out build/signoff/bse_quad -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) quad-check || status=1; \

@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--lib", default="build/lib", help="folder of make_library.py's lists")
     parser.add_argument("--max-slvt-pct", type=float, default=28.0)
     parser.add_argument("--report", help="also write the counts by threshold voltage, drive strength and master here")
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST",
+                        help="count each instance of a hardened block as the cells of its own netlist")
     args = parser.parse_args()
 
     lib = Path(args.lib)
@@ -107,6 +109,22 @@ def main():
     text = Path(args.netlist).read_text()
     counts, modules = components(text) if args.netlist.endswith(".def") else instances(text)
     failures = []
+
+    # hardened blocks, expanded into their own cells
+    for entry in args.block:
+        master, _, block_netlist = entry.partition("=")
+        copies = counts.pop(master, 0)
+        if not block_netlist or not copies:
+            failures.append(f"block {master}: no netlist given or no instance in {args.netlist}")
+            continue
+        block_text = Path(block_netlist).read_text()
+        block_counts, block_modules = components(block_text) if block_netlist.endswith(".def") else instances(block_text)
+        if not block_counts:
+            failures.append(f"block {master}: no instances in {block_netlist}")
+        for block_master, count in block_counts.items():
+            if block_master not in block_modules:
+                counts[block_master] = counts.get(block_master, 0) + copies * count
+        print(f"block {master}:      {copies} copies of {block_netlist}")
     standard = Counter()
     macros = Counter()
     physical = 0

@@ -131,7 +131,10 @@ def main():
             sys.exit("a block's copy of a cell differs from the cell of its name")
         print(f"joined {joined} copies of cells")
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout always streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"wrote {args.out}: top {top.name}, {top.child_instances()} instances, "
           f"{sum(1 for _ in layout.each_cell())} cells")
 

@@ -78,3 +78,17 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# the committed abstract and models against the ones just built
+[[rebuilt]]
+committed = "views/bse_engine.lef"
+built = "build/bse_engine/views/bse_engine.lef"
+[[rebuilt]]
+committed = "views/bse_engine_SS.lib"
+built = "build/bse_engine/views/bse_engine_SS.lib"
+[[rebuilt]]
+committed = "views/bse_engine_TT.lib"
+built = "build/bse_engine/views/bse_engine_TT.lib"
+[[rebuilt]]
+committed = "views/bse_engine_FF.lib"
+built = "build/bse_engine/views/bse_engine_FF.lib"

@@ -92,3 +92,17 @@ reason = "asynchronous reset inputs, held inactive by the tester while the chain
 [[fault]]
 patch = "tests/faults/hold_block4.patch"
 fails = "bench"
+
+# the committed abstract and models against the ones just built
+[[rebuilt]]
+committed = "views/bse_quad.lef"
+built = "build/bse_quad/views/bse_quad.lef"
+[[rebuilt]]
+committed = "views/bse_quad_SS.lib"
+built = "build/bse_quad/views/bse_quad_SS.lib"
+[[rebuilt]]
+committed = "views/bse_quad_TT.lib"
+built = "build/bse_quad/views/bse_quad_TT.lib"
+[[rebuilt]]
+committed = "views/bse_quad_FF.lib"
+built = "build/bse_quad/views/bse_quad_FF.lib"

@@ -75,8 +75,10 @@ $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.def scripts/merge_gds.py
 # model and parasitics of each corner
 ENGINE_VIEWS := $(ENGINE_BUILD)/views
 ENGINE_VIEW_CORNERS := SS TT FF
+ENGINE_VIEW_MODES := func shift
 ENGINE_VIEW_FILES := bse_engine.gds bse_engine.lef bse_engine.v bse_engine_lvs.v \
-    $(foreach corner,$(ENGINE_VIEW_CORNERS),bse_engine_$(corner).lib bse_engine_$(corner).spef)
+    $(foreach mode,$(ENGINE_VIEW_MODES),bse_engine_$(mode).sdc) \
+    $(foreach corner,$(ENGINE_VIEW_CORNERS),bse_engine_$(corner).lib bse_engine_$(corner).spef) cell_audit.txt
 ENGINE_VIEW_INPUTS := $(ENGINE_BUILD)/final.def flow/engine/views.tcl $(ENGINE_SETUP)
 
 engine-views: $(ENGINE_VIEWS)/MANIFEST
@@ -92,6 +94,14 @@ $(ENGINE_VIEWS)/bse_engine.lef $(ENGINE_VIEWS)/bse_engine.v $(ENGINE_VIEWS)/bse_
 $(ENGINE_VIEWS)/bse_engine_%.lib $(ENGINE_VIEWS)/bse_engine_%.spef: $(ENGINE_VIEW_INPUTS) $(ENGINE_SDC)
 	$(ENGINE_ENV) BSE_VIEW=$* $(LAYOUT) flow/engine/views.tcl > $(ENGINE_BUILD)/views_$*.log 2>&1 \
 	    || (tail -20 $(ENGINE_BUILD)/views_$*.log; exit 1)
+
+$(ENGINE_VIEWS)/bse_engine_%.sdc: constraints/engine_%.sdc $(ENGINE_VIEW_INPUTS)
+	$(ENGINE_ENV) BSE_VIEW=$* BSE_SDC=$< $(LAYOUT) flow/engine/views.tcl > $(ENGINE_BUILD)/views_$*.log 2>&1 \
+	    || (tail -20 $(ENGINE_BUILD)/views_$*.log; exit 1)
+
+$(ENGINE_VIEWS)/cell_audit.txt: $(ENGINE_VIEWS)/bse_engine_lvs.v scripts/audit_cells.py $(LIB_DIR)/removed_cells.txt
+	python3 scripts/audit_cells.py $< --lib $(LIB_DIR) --report $@.new
+	@mv $@.new $@
 
 # checksums of the views and the commit they were built from, renewed on every call
 $(ENGINE_VIEWS)/MANIFEST: $(addprefix $(ENGINE_VIEWS)/,$(ENGINE_VIEW_FILES)) FORCE
@@ -131,3 +141,10 @@ engine-check: $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.v $(ENGINE_VIEWS)/
 	    --pins flow/engine/pins.tcl || status=1; \
 	python3 scripts/engine_check.py scan --chains $(ENGINE_BUILD)/scan_chains.txt --netlist $(ENGINE_BUILD)/final.v || status=1; \
 	exit $$status
+
+# the abstract and the models are also committed under views/, as copies of the built ones
+ENGINE_COMMITTED_VIEWS := bse_engine.lef $(foreach corner,$(ENGINE_VIEW_CORNERS),bse_engine_$(corner).lib)
+.PHONY: engine-commit-views
+engine-commit-views: engine-views
+	@mkdir -p views
+	cp $(addprefix $(ENGINE_VIEWS)/,$(ENGINE_COMMITTED_VIEWS)) views/

@@ -48,6 +48,16 @@ if {$view eq "abstract"} {
     exit
 }
 
+# constraints of one mode, resolved against the extracted layout at SS
+if {$view in {func shift}} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    read_sdc $::env(BSE_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $views/${top}_$view.sdc
+    restamp $views/${top}_$view.sdc "#" ""
+    exit
+}
+
 # timing model and parasitics of one corner
 # the driving cell of the engine's own input budgets would sit in every arc of the model, so the
 # model is written from a copy of the constraints without it

@@ -89,3 +89,56 @@ quad-clock-report: $(QUAD_BUILD)/clock_arrivals.txt
 $(QUAD_BUILD)/clock_arrivals.txt: $(QUAD_BUILD)/final.def flow/quad/clock_report.tcl $(QUAD_FLOW) $(QUAD_ENGINE_LIBS) $(QUAD_FUNC_SDC)
 	$(QUAD_ENV) QUAD_CLOCK_DESIGN=$(QUAD_BUILD)/final.odb QUAD_CLOCK_REPORT=$@ $(LAYOUT) flow/quad/clock_report.tcl > $(QUAD_BUILD)/clock_report.log 2>&1 \
 	    || (tail -20 $(QUAD_BUILD)/clock_report.log; exit 1)
+
+# hand-off views, each layout session on its own: the merged GDS, the abstract and both netlists, the
+# constraints of each mode resolved, the timing model and parasitics of each corner, and the cell audit
+# of the top alone and of all levels with each engine counted by its own netlist
+QUAD_VIEWS := $(QUAD_BUILD)/views
+QUAD_VIEW_MODES := func shift
+QUAD_VIEW_CORNERS := SS TT FF
+QUAD_VIEW_FILES := bse_quad.gds bse_quad.lef bse_quad.v bse_quad_lvs.v $(foreach mode,$(QUAD_VIEW_MODES),bse_quad_$(mode).sdc) \
+    $(foreach corner,$(QUAD_VIEW_CORNERS),bse_quad_$(corner).lib bse_quad_$(corner).spef) cell_audit.txt cell_audit_all_levels.txt
+QUAD_VIEW_INPUTS := $(QUAD_BUILD)/final.def flow/quad/views.tcl $(QUAD_FLOW) $(QUAD_ENGINE_LEF) $(QUAD_ENGINE_LIBS)
+
+.PHONY: quad-views
+quad-views: $(QUAD_VIEWS)/MANIFEST
+
+$(QUAD_VIEWS)/bse_quad.gds: $(QUAD_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(QUAD_VIEWS)/bse_quad.lef $(QUAD_VIEWS)/bse_quad.v $(QUAD_VIEWS)/bse_quad_lvs.v &: $(QUAD_VIEW_INPUTS) flow/quad/pins.tcl
+	$(QUAD_ENV) QUAD_VIEW=abstract $(LAYOUT) flow/quad/views.tcl > $(QUAD_BUILD)/views_abstract.log 2>&1 \
+	    || (tail -20 $(QUAD_BUILD)/views_abstract.log; exit 1)
+
+$(QUAD_VIEWS)/bse_quad_%.sdc: constraints/quad_%.sdc $(QUAD_VIEW_INPUTS)
+	$(QUAD_ENV) QUAD_VIEW=$* QUAD_SDC=$< $(LAYOUT) flow/quad/views.tcl > $(QUAD_BUILD)/views_$*.log 2>&1 \
+	    || (tail -20 $(QUAD_BUILD)/views_$*.log; exit 1)
+
+$(QUAD_VIEWS)/bse_quad_%.lib $(QUAD_VIEWS)/bse_quad_%.spef: $(QUAD_VIEW_INPUTS) $(QUAD_FUNC_SDC)
+	$(QUAD_ENV) QUAD_VIEW=$* $(LAYOUT) flow/quad/views.tcl > $(QUAD_BUILD)/views_$*.log 2>&1 \
+	    || (tail -20 $(QUAD_BUILD)/views_$*.log; exit 1)
+
+$(QUAD_VIEWS)/cell_audit.txt: $(QUAD_VIEWS)/bse_quad_lvs.v scripts/audit_cells.py $(LIB_DIR)/removed_cells.txt
+	python3 scripts/audit_cells.py $< --lib $(LIB_DIR) --report $@.new
+	@mv $@.new $@
+
+$(QUAD_VIEWS)/cell_audit_all_levels.txt: $(QUAD_VIEWS)/bse_quad_lvs.v $(QUAD_ENGINE_VIEWS)/bse_engine_lvs.v scripts/audit_cells.py \
+    $(LIB_DIR)/removed_cells.txt
+	python3 scripts/audit_cells.py $< --block bse_engine=$(QUAD_ENGINE_VIEWS)/bse_engine_lvs.v --lib $(LIB_DIR) --report $@.new
+	@mv $@.new $@
+
+# checksums of the views and the commit they were built from, renewed on every call
+$(QUAD_VIEWS)/MANIFEST: $(addprefix $(QUAD_VIEWS)/,$(QUAD_VIEW_FILES)) FORCE
+	@{ echo "commit $$(git rev-parse HEAD)"; \
+	    if [ -z "$$(git status --porcelain)" ]; then echo "tree clean"; else echo "tree modified"; fi; \
+	    cd $(QUAD_VIEWS) && sha256sum $(QUAD_VIEW_FILES); } > $@.new
+	@mv $@.new $@
+	@head -2 $@
+
+# the abstract and the models are also committed under views/, as copies of the built ones
+QUAD_COMMITTED_VIEWS := bse_quad.lef $(foreach corner,$(QUAD_VIEW_CORNERS),bse_quad_$(corner).lib)
+.PHONY: quad-commit-views
+quad-commit-views: quad-views
+	@mkdir -p views
+	cp $(addprefix $(QUAD_VIEWS)/,$(QUAD_COMMITTED_VIEWS)) views/
