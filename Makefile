@@ -9,7 +9,7 @@ MACROS := fakeram7_2048x39 fakeregfile_128x64 fakeram7_256x32 fakeram_256x128 fa
 MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/func.sdc
-FLOW_SETUP := flow/setup.tcl flow/scan_insert.tcl
+FLOW_SETUP := flow/setup.tcl flow/scan_insert.tcl tools/routing.tcl
 
 .DEFAULT_GOAL := all
 

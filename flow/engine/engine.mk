@@ -3,7 +3,7 @@ ENGINE_REAL_BUILD := $(abspath $(shell readlink -f build))/bse_engine
 ENGINE_DESIGN := designs/bse_engine.json
 ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ENGINE_DESIGN)"))["files"]))')
 ENGINE_SDC := constraints/engine_func.sdc
-ENGINE_SETUP := flow/engine/setup.tcl flow/scan_insert.tcl
+ENGINE_SETUP := flow/engine/setup.tcl flow/scan_insert.tcl tools/routing.tcl
 
 # the engine's settings for synthesis and layout, given to each command alone so that bse's exports stand
 ENGINE_ENV = BSE_TOP=bse_engine BSE_ENGINES= BSE_RTL="$(ENGINE_RTL)" BSE_LIB_DIR=$(LIB_DIR) BSE_MACRO_LIBS="$(MACRO_LIBS)" \

@@ -2,6 +2,7 @@ set build_dir $::env(BSE_BUILD)
 set lib_dir $::env(BSE_LIB_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file normalize [info script]]]
+set tools_dir [file join [file dirname [file dirname $flow_dir]] tools]
 set common_flow_dir [file dirname $flow_dir]
 set top bse_engine
 set macro_masters {fakeram7_2048x39 fakeregfile_128x64 fakeram7_256x32 fakeram_256x128 fakeram_256x64}

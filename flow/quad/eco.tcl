@@ -1,15 +1,16 @@
 set lib_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
+source $tools_dir/routing.tcl
 
 read_db $build_dir/routed.odb
 read_routed_constraints
 
 # repair on extracted wires, routed again round by round
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction
-set route_faults [finish_route]
+repair_on_extracted_wires $setup_margin $hold_margin $extraction
+set route_faults [mend_route]
 puts "route faults: $route_faults"
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 puts "wiring faults: $wiring_faults"
 check_placement -verbose
 save_stage final

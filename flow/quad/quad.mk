@@ -4,7 +4,7 @@ QUAD_FUNC_SDC := constraints/quad_func.sdc
 QUAD_SHIFT_SDC := constraints/quad_shift.sdc
 QUAD_SYNTH_RTL := rtl/bse_sync.sv rtl/bse_reset_sync.sv rtl/bse_slice.sv rtl/bse_dispatch.sv rtl/bse_out_arbiter.sv \
     rtl/bse_async_fifo.sv rtl/bse_quad.sv
-QUAD_FLOW := flow/quad/setup.tcl flow/scan_insert.tcl flow/quad/scan.tcl flow/quad/clock.tcl
+QUAD_FLOW := flow/quad/setup.tcl flow/scan_insert.tcl flow/quad/scan.tcl flow/quad/clock.tcl tools/routing.tcl
 
 # the engine's hand-off views; QUAD_ENGINE_VIEWS can point elsewhere, for a trial of the top
 QUAD_ENGINE_VIEWS ?= build/bse_engine/views

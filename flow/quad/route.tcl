@@ -1,5 +1,6 @@
 set lib_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
+source $tools_dir/routing.tcl
 
 read_db $build_dir/grt.odb
 read_routed_constraints
@@ -18,9 +19,9 @@ check_placement -verbose
 # detailed route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set route_faults [finish_route]
+set route_faults [mend_route]
 puts "route faults: $route_faults"
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 puts "wiring faults: $wiring_faults"
 
 save_stage routed

@@ -3,6 +3,7 @@ set lib_dir $::env(QUAD_LIB_DIR)
 set engine_views $::env(QUAD_ENGINE_VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file normalize [info script]]]
+set tools_dir [file join [file dirname [file dirname $flow_dir]] tools]
 set engine_master bse_engine
 
 set_thread_count $::env(QUAD_THREADS)
