@@ -245,6 +245,45 @@ equivalence: $(BUILD)/eq/pass
 include flow/engine/engine.mk
 include flow/quad/quad.mk
 
+# worst setup (SS) and hold (FF) slack of each path class of the four-engine derivative at the engine,
+# at the top on the engine's model and flat, from sign-off's netlists and parasitics, one level, mode
+# and corner a session, two sessions at a time; a failed session or a missing class fails the table
+MARGIN_DIR ?= $(QUAD_BUILD)/margins
+MARGIN_THREADS := 4
+MARGIN_SESSIONS := $(foreach level,engine top flat,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
+MARGIN_SIGNOFF := build/signoff
+MARGIN_SETTINGS = MARGIN_DIR=$(MARGIN_DIR) MARGIN_MODE=$(word 1,$(subst _, ,$*)) MARGIN_CORNER=$(word 2,$(subst _, ,$*))
+
+.PHONY: margin-table
+margin-table:
+	@mkdir -p $(MARGIN_DIR)
+	@rm -f $(MARGIN_DIR)/*.tsv $(MARGIN_DIR)/margins.txt
+	@status=0; \
+	$(MAKE) -k -j 2 --no-print-directory $(addprefix margin-,$(MARGIN_SESSIONS)) || status=1; \
+	python3 scripts/margin_table.py $(MARGIN_DIR) --out $(MARGIN_DIR)/margins.txt \
+	    --signoff engine $(MARGIN_SIGNOFF)/bse_engine/report.json --signoff top $(MARGIN_SIGNOFF)/bse_quad/report.json || status=1; \
+	exit $$status
+
+margin-engine_%: FORCE
+	@$(ENGINE_ENV) BSE_THREADS=$(MARGIN_THREADS) $(MARGIN_SETTINGS) MARGIN_PARASITICS=$(MARGIN_SIGNOFF)/bse_engine/parasitics \
+	    MARGIN_TIMER_HOOK=tools/signoff_timing.tcl /usr/bin/time -f 'engine $*: %e s' \
+	    $(LAYOUT) flow/engine/path_classes.tcl > $(MARGIN_DIR)/engine_$*.log 2>&1 || { tail -5 $(MARGIN_DIR)/engine_$*.log; exit 1; }
+	@tail -2 $(MARGIN_DIR)/engine_$*.log
+
+margin-top_%: FORCE
+	@$(QUAD_ENV) QUAD_THREADS=$(MARGIN_THREADS) MARGIN_LEVEL=top $(MARGIN_SETTINGS) MARGIN_PARASITICS=$(MARGIN_SIGNOFF)/bse_quad/parasitics \
+	    MARGIN_TIMER_HOOK=tools/signoff_timing.tcl /usr/bin/time -f 'top $*: %e s' \
+	    $(LAYOUT) flow/quad/path_classes.tcl > $(MARGIN_DIR)/top_$*.log 2>&1 || { tail -5 $(MARGIN_DIR)/top_$*.log; exit 1; }
+	@tail -2 $(MARGIN_DIR)/top_$*.log
+
+margin-flat_%: FORCE
+	@MARGIN_LEVEL=flat $(MARGIN_SETTINGS) MARGIN_PARASITICS=$(MARGIN_SIGNOFF)/bse_quad/parasitics \
+	    MARGIN_ENGINE_OUT=$(MARGIN_SIGNOFF)/bse_engine MARGIN_TOP_NETLIST=$(MARGIN_SIGNOFF)/bse_quad/layout/final.v \
+	    MARGIN_LIB_DIR=$(LIB_DIR) MARGIN_MACRO_LIBS="$(MACRO_LIBS)" /usr/bin/time -f 'flat $*: %e s' \
+	    sta -threads $(MARGIN_THREADS) -no_init -no_splash -exit flow/quad/path_classes.tcl > $(MARGIN_DIR)/flat_$*.log 2>&1 \
+	    || { tail -5 $(MARGIN_DIR)/flat_$*.log; exit 1; }
+	@tail -2 $(MARGIN_DIR)/flat_$*.log
+
 # the README's pictures of both levels: the engine from its final DEF, the quad from its merged GDS with
 # the engines' cells and the memories' outlines
 .PHONY: picture-levels
