@@ -284,6 +284,15 @@ the project's own models (a write replaces the word, the contents start
 unknown) are used in every simulation and named to sign-off. Their pins are
 checked against the LEF by ``scripts/check_macro_pins.py``.
 
+A word of a count memory or of the symbol buffer is read only after it has
+been written since power-up. The counter clears every count word after each
+reset before any read, the symbol buffer is read only at words that hold
+symbols of the current block, and no memory is read while the engine is held
+in reset. The models of ``fakeregfile_128x64`` and ``fakeram7_2048x39``
+report a bench failure on a read above the highest word written since
+power-up. They leave the first seven clock edges unjudged, because the top's
+reset reaches the wrappers only after its synchronizers.
+
 Symbol buffer word
 ~~~~~~~~~~~~~~~~~~
 
@@ -412,7 +421,9 @@ memories' clock pins stay on the register tree, because their arrivals fall
 within the flops' spread. The clock gates of each engine (move-to-front list,
 builder, emitter) stand at the head of their branches, so they are reached
 well before the registers they feed, and the branches behind them are
-balanced with the rest of the tree.
+balanced with the rest of the tree. The emitter's clock runs during the
+emission phase and for three cycles after it, and is stopped at all other
+times outside reset.
 
 =============  ========  ======  ======================  =============
 Clock          Buffers   Levels  Insertion at SS (ps)    Skew at SS
@@ -580,8 +591,14 @@ low, so the dispatcher never sends a second block to an engine that has not
 yet taken the first. The dispatcher's pacing already spaces the starts of
 32 KiB blocks by 36,468 cycles, so the late ``idle`` costs no throughput.
 
-The input slice of the dispatcher stays at the input pins, because ``s_axis``
-had only 82 ps of setup slack at SS in ``bse``. The 714 ps period is split at
+The input slice of the dispatcher stays at the input pins, because the
+``s_axis`` inputs had only 46.7 ps of setup slack at SS in ``bse`` (release
+1.1). Their worst paths decode the block header in about ten gates between
+the pin and the dispatcher's length and origin registers. At the top the
+inputs have less: the port budget counts from the mean clock arrival of the
+top's own registers, about 12 ps later than that of all registers, and hold
+repair delays a few input nets ahead of both the decode and the short
+branches to the slice registers. The 714 ps period is split at
 each engine pin group between the top side with the wire and the engine. The
 top side of every pin is a slice register or the reset register within about
 30 um of the pin, whose clock-to-output and wire take about 100 ps at SS.

@@ -109,6 +109,63 @@ def chain_block(chain, seed):
     return bytes(data)
 
 
+def symbol_block(symbols):
+    """Bytes whose ranks give exactly these symbols, where runa and runb stand for one and two zeros.
+
+    Neither run symbol may follow another. The bytes are no transform of a source, as in chain_block."""
+    ranks = []
+    for symbol in symbols:
+        ranks += [0] * (symbol + 1) if symbol < 2 else [symbol - 1]
+    order = list(range(256))
+    data = bytearray()
+    for rank in ranks:
+        byte = order.pop(rank)
+        order.insert(0, byte)
+        data.append(byte)
+    if trace_block(data)['symbols'] != list(symbols):
+        raise AssertionError('symbol_block: the ranks do not give the symbols back')
+    return bytes(data)
+
+
+def heavy_leaf_block():
+    """Every group holds 20, 15 and 15 of ranks 1 to 3, so one table takes all 210 groups and the weight
+    of its heaviest leaf, 4200, has bit 12 set."""
+    rng = random.Random(1)
+    symbols = []
+    for _ in range(210):
+        group = [2] * 20 + [3] * 15 + [4] * 15
+        rng.shuffle(group)
+        symbols += group
+    data = symbol_block(symbols)
+    heavy = [b['weights'][b['order'][-1]] for p in trace_block(data)['passes'] for b in p['builds']]
+    if not any(weight & 4096 for weight in heavy):
+        raise AssertionError('heavy_leaf_block: no heaviest leaf with bit 12 set')
+    return data
+
+
+def runb_table_block():
+    """Runa fills the first initial partition and runb the second, so table 4 takes the 24 groups that are
+    half runb, and counts 600 runb in every pass."""
+    rng = random.Random(1)
+    kinds = ['runb'] * 24 + ['runa'] * 60 + ['low'] * 30 + ['high'] * 30
+    random.Random(3).shuffle(kinds)
+    symbols = []
+    for kind in kinds:
+        for j in range(50):
+            if kind == 'runb':
+                symbols.append(1 if j % 2 == 0 else rng.choice((2, 3)))
+            elif kind == 'runa':
+                symbols.append(0 if j % 2 == 0 else rng.choice((4, 5)))
+            elif kind == 'low':
+                symbols.append(rng.choice(range(6, 30)))
+            else:
+                symbols.append(rng.choice(range(30, 60)))
+    data = symbol_block(symbols)
+    if not all(p['counts'][4][1] & 512 for p in trace_block(data)['passes']):
+        raise AssertionError('runb_table_block: table 4 counts fewer than 512 runb')
+    return data
+
+
 def runb_beside_step(block):
     """In table 0 or 4 of the last pass, runb and the symbol at its sorted position xor 1 differ in length."""
     last = trace_block(block.data, block.origin)['passes'][-1]
@@ -212,6 +269,11 @@ def configuration_four():
     case.config(0b0100, 7)
     case.source(text_bytes(70, 328))
     case.source(random_bytes(5, 329))
+
+    # engine 2 alone: a leaf weight of 4096 and more at the top of the merge, then runb counts of 512
+    # and more in table 4
+    for data in (heavy_leaf_block(), runb_table_block()):
+        case.beats += block_beats(data, 0, block_crc(data), case.next_tag(None))
     case.config(0b1000, 8)
     case.source(text_bytes(45, 330))
     case.source(text_bytes(12, 331))
