@@ -338,11 +338,15 @@ ci-levels:
 # checks; outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-bse signoff-engine signoff-quad ci-bse ci-levels quad-check flat-timing
+# the flat block runs beside the two levels, the engine before the top; its output is printed at the end
 signoff:
 	@status=0; \
-	$(MAKE) signoff-bse || status=1; \
+	$(MAKE) lib || exit 1; \
+	$(MAKE) signoff-bse > build/signoff-bse.out 2>&1 & flat=$$!; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-quad || status=1; \
+	wait $$flat || status=1; \
+	cat build/signoff-bse.out; \
 	exit $$status
 
 # the flat block: 67 minutes from a clean checkout at four jobs (run 022)
