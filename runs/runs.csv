@@ -33,3 +33,8 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 026,484820b,quad,sign-off (routed),0.0,0.0,6.1,0 over reserve / 0 over capacity,0,9214,,bse_quad first full pass with --record: 26 passed; power and ir stop on the locked memory power entries; levels fails with the engine's mutants; faults failed on its configuration (fixed after); setup 0 ps at a lockup latch by borrowing; hold +6.1 ps FF; mutants 26 of 30; 2676 s
 027,8c855e8 (layouts of 024 and 026),quad,flat timing,0.0,0.0,3.8,,,162080,,both levels' final netlists and parasitics in sta: setup met in every session (0 ps at a lockup latch; +114.8 ps func FF); hold +13.2 ps SS and +3.8 ps FF func; +5.6 ps FF shift; 0 unannotated drivers with loads; 351 s
 028,fb8f954,2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse in run 022's checkout with --record: SIGNOFF PASS with 28 passed (record recording); the bench's two new figures written to runs/signoff.csv; every other figure as run 020; 3779 s
+029,a8a5c45 (layout of 026),quad,sign-off power and ir only,,,,,,,,bse_quad with the new limits: power 7.10 mW and drop 0.50% VDD / 0.49% VSS of 1.8%; both checks run and pass; the engines counted with no power while the engine's own run had failed
+030,9b61736 working tree (layout of 024),engine,sign-off (routed),0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38293,23941,bse_engine with the memory models' read check: mutants 28 of 30 (survivors 2 and 27); failed only on the stale pending row of its mutants; record 17 of 17; a run without the mutant check before it passed 29 and its record 16 of 16
+031,working tree (layout of 026),quad,routed (flow only),0.0,0.0,9.1,,,9214,,stream inputs' port nets held from repair: hold delay moved to the decode registers' data pins and the s_axis class fell from +19.6 to +12.6 ps on the views' parasitics; not kept
+032,cbf71ee (clean checkout),2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse in a clean-checkout make signoff with --record beside the levels: SIGNOFF PASS with 29 passed (record recording; runs/signoff.csv unchanged); every figure as run 020; mutants 27 of 30 and 19 of 20; every own check passed; 71 min of sign-off
+033,cbf71ee (clean checkout),engine,sign-off (routed),0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38293,23941,bse_engine in the same make signoff with --record: SIGNOFF PASS with 29 passed; mutants 93.3% (28 of 30) and 90% (18 of 20); setup +78.6 ps SS; hold +10.4 ps FF; drop 0.87% VDD and 0.93% VSS of 1.2%; 86.5 mW; runs/signoff.csv unchanged; engine check and proof passed

@@ -41,6 +41,7 @@ bse_quad,exceptions,16
 bse_quad,hold_slack_ns,0.006101
 bse_quad,max_delays_ns,0.714
 bse_quad,period_ns,0.714
+bse_quad,power_mw,353.144
 bse_quad,setup_slack_ns,0
 bse_quad,synth_cells,9214
 bse_quad,timed_endpoints,11850
