@@ -168,7 +168,8 @@ their plusargs (``test=NAME``).
      - The workload run's figure ``turnaround_cycles`` (225,068 cycles at the
        quad), and that fault planted as a sign-off fault of the quad
        (``tests/faults/hold_block4.patch``), which raises it to 321,037 on the
-       workload's blocks and fails the goal
+       workload's blocks and fails the workload run (sign-off's ``faults``,
+       run 034)
    * - Q3
      - The engine gets ``scan_in[3:0]`` and ``scan_out[3:0]`` only after
        synthesis. Sign-off simulates a hardened block as its RTL, so the

@@ -293,22 +293,60 @@ Four-engine derivative
 ----------------------
 
 ``bse_quad`` has the ports, pin order, clocks, resets, modes and port budgets
-of ``bse`` on a die of 522.72 x 349.92 um, and is not yet signed off (see the
-README). It is delivered as two levels. The top's GDS holds four placements
-of the engine ``bse_engine`` (die 129.60 x 312.12 um, all pins on its south
-edge, supply pins on M7), merged with the engine's own GDS, and its netlist
-instantiates the engine as ``g_engine[0..3].u_engine``. A flat netlist for
-timing or simulation is the top's netlist with the engine's netlist read
-beside it, and the engine's SPEF is read once for each instance.
+of ``bse`` on a die of 522.72 x 349.92 um. It is delivered as two levels.
+The top's GDS holds four placements of the engine ``bse_engine`` (die 129.60
+x 312.12 um, all pins on its south edge, supply pins on M7), merged with the
+engine's own GDS, and its netlist instantiates the engine as
+``g_engine[0..3].u_engine``. The README gives the sign-off state of each
+level.
 
-``make engine-views`` writes the engine's abstract, netlists and Liberty and
-SPEF at SS, TT and FF into ``build/bse_engine/views/``, each model from an
-SDC without a driving cell on the clock and in a session of one corner. The
-models carry the engine's clock insertion (227 ps mean at SS, 134 ps at FF,
-run 024), against which the top's tree is balanced. The engine's scan ports
-``scan_in[3:0]`` and ``scan_out[3:0]`` are stitched into the top's 16 chains
-through lockup latches, so the top's scan interface is that of ``bse``, with
-chains of 2,459 to 2,460 flops.
+Views of each level
+~~~~~~~~~~~~~~~~~~~
 
-The static drop is shared between the levels: 2.0% per rail inside an
-engine and 1.0% in the top. The top's M9 straps carry its supply pins.
+``make engine-views`` builds the engine's views into
+``build/bse_engine/views/`` and ``make quad-views`` the top's into
+``build/bse_quad/views/``, each view in a layout session of its own and each
+model and SPEF in a session of one corner, from an SDC without a driving cell.
+Each folder has a ``MANIFEST`` with the SHA-256 of every file and the commit.
+
+==============  ==================================  ==================================
+View            ``bse_engine``                      ``bse_quad``
+==============  ==================================  ==================================
+layout          ``bse_engine.gds``: cells merged,   ``bse_quad.gds``: cells merged and
+                memories as empty cells             the engine's GDS in each frame
+abstract        ``bse_engine.lef``: M1 to M7        ``bse_quad.lef``: M1 to M9
+                closed, M7 straps as supply pins    closed, M9 straps as supply pins
+netlists        ``bse_engine.v``,                   ``bse_quad.v``, ``bse_quad_lvs.v``:
+                ``bse_engine_lvs.v``                engines as cells
+constraints     ``bse_engine_func.sdc``,            ``bse_quad_func.sdc``,
+                ``bse_engine_shift.sdc``            ``bse_quad_shift.sdc``
+timing models   ``bse_engine_{SS,TT,FF}.lib``       ``bse_quad_{SS,TT,FF}.lib``, over
+                                                    the engine's models
+parasitics      ``bse_engine_{SS,TT,FF}.spef``      ``bse_quad_{SS,TT,FF}.spef``, the
+                                                    top's wires only
+cell audit      ``cell_audit.txt``                  ``cell_audit.txt`` (top),
+                                                    ``cell_audit_all_levels.txt``
+==============  ==================================  ==================================
+
+Both abstracts and all six models are also committed under ``views/`` and
+compared with the built ones by each level's sign-off run. In release 2.0
+they are the views of the layouts signed off in runs 033 and 034, and every
+rebuild gave the committed files again. The cell audits find no removed cell
+and 7.30% SLVT in the engine, 8.07% in the top and 7.35% over all levels
+(186,313 cells).
+
+A chip that places ``bse_quad`` as one block needs only the top's abstract,
+models and GDS: the top's models already hold the paths through the engines,
+timed by the engine's models. A flat netlist for timing or simulation is the
+top's netlist with the engine's netlist read beside it, and the engine's SPEF
+read once for each instance (``read_spef -path g_engine[N].u_engine``), as
+``make flat-timing`` does. The engine's own views serve that flat timing and
+an integrator who rebuilds the top.
+
+The engine's scan ports ``scan_in[3:0]`` and ``scan_out[3:0]`` are stitched
+into the top's 16 chains through lockup latches, so the top's scan interface
+is that of ``bse``, with chains of 2,459 to 2,460 flops.
+
+The static drop is shared between the levels: 1.2% per rail inside an
+engine and 1.8% in the top, 3% in all. The top's M9 straps carry its supply
+pins.
