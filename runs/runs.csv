@@ -38,3 +38,7 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 031,working tree (layout of 026),quad,routed (flow only),0.0,0.0,9.1,,,9214,,stream inputs' port nets held from repair: hold delay moved to the decode registers' data pins and the s_axis class fell from +19.6 to +12.6 ps on the views' parasitics; not kept
 032,cbf71ee (clean checkout),2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse in a clean-checkout make signoff with --record beside the levels: SIGNOFF PASS with 29 passed (record recording; runs/signoff.csv unchanged); every figure as run 020; mutants 27 of 30 and 19 of 20; every own check passed; 71 min of sign-off
 033,cbf71ee (clean checkout),engine,sign-off (routed),0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38293,23941,bse_engine in the same make signoff with --record: SIGNOFF PASS with 29 passed; mutants 93.3% (28 of 30) and 90% (18 of 20); setup +78.6 ps SS; hold +10.4 ps FF; drop 0.87% VDD and 0.93% VSS of 1.2%; 86.5 mW; runs/signoff.csv unchanged; engine check and proof passed
+034,cbf71ee (clean checkout),quad,sign-off (routed),0.0,0.0,6.1,0 over reserve / 0 over capacity,0,9214,,bse_quad in the same make signoff with --record: SIGNOFF PASS with 31 passed; levels pass on run 033; power 353.1 mW with each engine at its own 86.5 mW; drop 1.53% VDD and 0.79% VSS of 1.8% (sum with the engine 2.40% and 1.72%); mutants 28 of 30 and 20 of 20; faults pass; flat timing as run 027; own checks and proof passed; make signoff 6864 s
+035,cbf71ee (parasitics of 033 and 034),quad,margin table,0.0,0.0,3.8,,,162080,,make margin-table: 162 figures at the engine level top level and flat; s_axis inputs +20.1 ps top and +32.6 ps flat; top flop to flop +75.2 ps; whole-design figures within 2.1 ps of sign-off's
+036,cbf71ee (clean checkout),engine,sign-off --release,0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38293,23941,bse_engine release: SIGNOFF PASS with 30 passed; lock rebuilt (4 of 4) and record (17 of 17) pass
+037,4ccd433 (clean checkout),quad,sign-off --release,0.0,0.0,6.1,0 over reserve / 0 over capacity,0,9214,,bse_quad release: SIGNOFF PASS with 32 passed; lock rebuilt (4 of 4) record (18 of 18) levels goals and faults pass; 3083 s

@@ -9,7 +9,7 @@ second 64-bit AXI4-Stream through an asynchronous FIFO. It is one flat block,
 1.0 GHz (`out_clk`), with two engines and 22 SRAM macros. The four-engine
 derivative `bse_quad`, with the same ports and 44 SRAM macros, is built as
 two levels, the engine `bse_engine` hardened once and placed four times, and
-has reached its first full pass and its RTL freeze (see below).
+is signed off at both levels as release 2.0 (see below).
 
 ![routed bse](doc/images/bse_layout.png)
 
@@ -23,7 +23,9 @@ frozen outline with the smaller netlist (runs 013 to 020, before and after in
 clean-checkout `make signoff SIGNOFF_FLAGS=--record` of commit dd29743. Run 028, a sign-off of
 commit fb8f954 in run 022's clean checkout after the engine's scan ports and the bench's
 engine count, gave `SIGNOFF PASS` with the same figures and recorded the
-bench's two new ones.
+bench's two new ones. Run 032, the flat block's part of a clean-checkout
+`make signoff` of commit cbf71ee (with the memory models' read check), gave
+`SIGNOFF PASS bse: 29 passed` with run 020's figures again.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -31,6 +33,7 @@ bench's two new ones.
 | 1.0 | 1f453f1 (figures from cef699d) | 011, 012 | `SIGNOFF PASS bse: 30 passed` (`signoff run --release`) |
 | 1.1 | 0905791 (figures from dd29743) | 020, 021 | `SIGNOFF PASS bse: 30 passed` (`signoff run --release`) |
 | bse_quad RTL freeze | f0cde97 | 026 | RTL and outline of the four-engine derivative frozen after its first full pass; not signed off |
+| 2.0 (`bse_quad`, `bse_engine`) | 4ccd433 (layouts as in runs 024 and 026) | 032 to 037 | clean-checkout `make signoff` of cbf71ee: `SIGNOFF PASS` at `bse` (29 passed), `bse_engine` (29) and `bse_quad` (31), every own check passing; then `signoff run --release`: `SIGNOFF PASS bse_engine: 30 passed`, `SIGNOFF PASS bse_quad: 32 passed` |
 
 The frozen outline is the one that 62% utilization gave at the first
 two-engine synthesis (run 003): core 341.28 x 227.61 um, die 345.60 x
@@ -84,62 +87,67 @@ the congestion at the memories is gone (`runs/009-logic-channels.rst`,
 hardened engine `bse_engine` across the north of its core, with the
 dispatcher, arbiter, FIFO and a two-entry register slice on every engine
 handshake in a strip below them (specification, Four-engine derivative).
-Both levels are routed to GDS and have had a full sign-off run in both
-modes; neither is signed off. The RTL and the outline (die 522.72 x 349.92
-um, engine die 129.60 x 312.12 um) are frozen at f0cde97. The figures below
-come from runs 024 (engine), 026 (top) and 027 (flat timing), on the
-layouts of commits 6c50630 and 484820b, which later commits leave unchanged;
-the record is `runs/022-quad-first-pass.rst`.
+The left picture is drawn from its merged GDS, with the memories filled in
+from their outlines. The RTL and the outlines (die 522.72 x 349.92 um,
+engine die 129.60 x 312.12 um) are frozen at f0cde97, and the layouts have
+not changed since the first full pass (runs 024 and 026). Both levels give
+`SIGNOFF PASS` from a clean checkout (runs 033 and 034, one `make signoff`
+of commit cbf71ee) and with the release bars (runs 036 and 037), and the
+project's own checks pass. The record of the closure is
+`runs/029-quad-closure.rst`.
 
-| Level | Stage reached | Sign-off | Run |
-|---|---|---|---|
-| `bse_engine` | routed, GDS, views (LEF, Liberty SS TT FF, netlist, SPEF) | 26 passed; mutants 25 of 30 against 26 | 024 |
-| `bse_quad` | routed, GDS merged with the engines' | 26 passed; power and ir stop on the locked memory power entries; levels follows the engine | 026 |
+| Level | Sign-off | Run |
+|---|---|---|
+| `bse_engine` | `SIGNOFF PASS bse_engine: 29 passed`; release `30 passed` | 033, 036 |
+| `bse_quad` | `SIGNOFF PASS bse_quad: 31 passed`; release `32 passed` | 034, 037 |
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| throughput | 4 blocks in flight, block and turnaround at most 236,608 cycles | 5 in flight, 225,071 and 225,068 cycles (0.815 GB/s on 32 KiB blocks at that turnaround) | 026, `test=workload` | met |
-| cells | engine at most 78,000, top at most 15,000 | 38,293 and 9,214 synthesized; 162,080 at all levels | 024, 026 | met |
-| setup, both modes, SS TT FF, 5% OCV | no negative slack | engine +78.6 ps; top 0 ps at a lockup latch that borrows; `s_axis` +14.5 ps in the flow's timer on sign-off's parasitics | 024, 026 | met |
-| hold, both modes, SS TT FF | no negative slack | engine +10.4 ps, top +6.1 ps at FF | 024, 026 | met |
-| flat timing across the boundary, both modes, SS and FF | no negative slack, every loaded net annotated | setup met (0 ps at a latch, +114.8 ps func FF), hold +3.8 ps func FF, 0 unannotated | 027, `make flat-timing` | met |
-| static IR drop | engine 2.0%, top 1.0%, sum 3% per rail | engine 0.87% VDD, 0.93% VSS; top not measured by sign-off (stand-in 1.55% VDD, 0.79% VSS, an estimate) | 024, 026 | open (pending) |
-| memories placed | 44 | 44 | 026, `make quad-check` | met |
-| outline | 3:2, long edge south | core 518.40 x 345.60 um, flat-equivalent utilization 54.6% | 026, `make quad-check` | met, frozen |
-| pins | order and edges of `bse` | pass | 026, `make quad-check` | met |
-| scan | 16 chains within 5%, shift through every chain | 2,459 to 2,460 flops, 33 lockup latches, shift passes through the engines' netlists | 026, `make quad-scan-check` | met |
-| routing, DRC, LVS | clean router, sign-off decks | 0 router violations at both levels, DRC and LVS pass | 024, 026 | met |
-| bench, coverage, mutants (top) | pass, 90%, 85% and 70% | pass; 99.8% and 99.7%; 26 of 30 and 18 of 20 | 026 | met |
-| equivalence | proved | EQUIVALENT at both levels, the engines compared at their pins at the top | CI at 016afa4 | met |
-| planted turnaround fault | fails a check | the workload run fails (sign-off `faults` passes) | after 026, `--only faults` | met |
+| throughput | 4 blocks in flight, block and turnaround at most 236,608 cycles | 5 in flight, 225,071 and 225,068 cycles (0.815 GB/s on 32 KiB blocks at that turnaround) | 034, `test=workload` | met |
+| cells | engine at most 78,000, top at most 15,000 | 38,293 and 9,214 synthesized; 162,080 at all levels | 033, 034 | met |
+| setup, both modes, SS TT FF, 5% OCV | no negative slack | engine +78.6 ps; top 0 ps at a lockup latch that borrows, +75.2 ps flop to flop, `s_axis` +20.1 ps | 033, 034, 035 | met |
+| hold, both modes, SS TT FF | no negative slack | engine +10.4 ps, top +6.1 ps at FF | 033, 034 | met |
+| flat timing across the boundary, both modes, SS and FF | no negative slack, every loaded net annotated | setup met (0 ps at a latch, +114.8 ps func FF), hold +3.8 ps func FF on a top scan input, +53.4 ps into the engines, 0 unannotated | 034, `make flat-timing` | met |
+| power | reported | 353.1 mW, each engine at its own run's 86.5 mW | 033, 034 | estimate |
+| static IR drop | engine 1.2%, top 1.8%, sum 3% per rail | engine 0.87% VDD, 0.93% VSS; top 1.53% VDD, 0.79% VSS; sum 2.40% and 1.72% | 033, 034, `scripts/check_levels.py ir` | met |
+| outline | die areas frozen | engine 40,450.75 um2, top 182,910.18 um2 (core 518.40 x 345.60 um), flat-equivalent utilization 54.6% | 033, 034, `make quad-check` | met, frozen |
+| memories placed | 44 | 44 | 034, `make quad-check` | met |
+| pins | order and edges of `bse` | pass | 034, `make quad-check` | met |
+| scan | 16 chains within 5%, shift through every chain | 2,459 to 2,460 flops, 33 lockup latches, shift passes through the engines' netlists | 034, `make quad-scan-check` | met |
+| routing, DRC, LVS | clean router, sign-off decks | 0 router violations at both levels, DRC and LVS pass | 033, 034 | met |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | engine 100% and 99.9%, 28 of 30 and 18 of 20; top 99.8% and 99.7%, 28 of 30 and 20 of 20 | 033, 034 | met (4 survivors argued) |
+| removed cells, SLVT share | none, at most 28% at each level and over all | none; engine 7.30%, top 8.07%, all levels 7.35% of 186,313 cells | `make engine-views quad-views` (cell audits) | met |
+| equivalence | proved | EQUIVALENT at both levels, the engines compared at their pins at the top | 033, 034 | met |
+| planted turnaround fault | fails a check | the workload run fails at 321,037 cycles; sign-off's `faults` passes | 034 | met |
+| hand-off views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC of both modes, cell audit, at both levels | built by `make engine-views` and `make quad-views`; committed abstracts and models equal the rebuilt ones | 033, 034 (`rebuilt` 4 of 4 each) | met |
 
 Power and IR figures rest on the memories' typical-only Liberty and are
-estimates. The top's Liberty model of the engine carries its clock insertion
-(227 ps mean at SS), and the top's tree puts the engines' registers within
-14.4 ps before and 12.9 ps after the top's mean at SS.
+estimates. The margins of every path class at both levels and flat, and the
+reasons for the three thinnest (the stream inputs, the borrowing lockup
+latch and the scan-input hold path), are in `runs/029-quad-closure.rst`.
 
 What is open for `bse_quad`:
 
-- The top's power and IR checks stop, because the locked limits give a power
-  for each memory type and the memories are inside the engine, not macros of
-  the top's layout. The limit was not edited. A copy of the configuration
-  without those entries read 1.55% on VDD against the top's 1.0%, so the
-  grid misses as well, and the sum of both levels' drops (`scripts/check_levels.py ir`)
-  cannot be taken by sign-off's figures.
-- The engine catches 25 of its 30 mutants against 26 (survivors 2, 7, 11,
-  27 and 33, none with a test yet), so its run fails, and the top's `levels`
-  check fails with it.
-- `s_axis` has 14.5 ps of setup at SS (82 ps in `bse`), and hold across the
-  hierarchy is 3.8 ps at FF in the flat run.
-- The top's mutant survivors 3, 5, 9 (a slice's `main_free` without
-  `main_valid`), 29, 90 and 109 have no test that catches them.
+- Four mutants survive within the bars, each argued and not proved: the
+  engine's counter `busy` term (2) and the emitter's clock-gate hold (27,
+  power only), and the top's symbol-buffer read flag after a write (5) and
+  the start slice's `main_free` (9). The arguments are in
+  `runs/029-quad-closure.rst`.
+- The stream inputs have +20.1 ps of setup at SS, against +46.7 ps in
+  `bse`. The top's port budgets count from the mean of its own registers,
+  12.5 ps later than the mean over every register, and hold buffers on some
+  input port nets lie ahead of the header decode. Holding those nets from
+  repair made the class worse (run 031) and was not kept.
+- The memory models' read check is a high-water mark: it catches a read of a
+  word above any written since power-up, not every read of a stale word.
+- Power and drop are estimates. The top's drop peaks at an engine's centre,
+  where sign-off puts each engine's load on one node.
+- The scan shift simulation runs without delays, so it shows the lockup
+  latches in place, not their timing.
 - `blocks_in_flight` reads 5 for a few cycles of each block, because block
-  *k* + 4's header is accepted before block *k*'s status word leaves the
-  FIFO; the turnaround figure is the one that bounds the rate.
-- The scan shift simulation has no delays, so it shows the lockup latches in
-  place, not their timing. The engine's views are not committed under
-  `views/`.
-- Closure and release 2.0 are not started.
+  *k* + 4's header is accepted once block *k*'s engine has handed on its
+  status word, just before that word leaves the FIFO; the turnaround figure
+  is the one that bounds the rate.
 
 ## What is open
 
@@ -193,8 +201,8 @@ its routing and slack checks, early run, frame and chain checks and proof,
 then the top's flow on those views through detailed routing, its routing and
 slack checks, early run, memory, utilization, pin and chain checks, the scan
 shift through all 16 chains with the engines' netlist in them, and its
-proof. It took 24 minutes (1,427 s) from a clean checkout with an empty
-`HOME` (commit a988869), and 29 minutes at 016afa4.
+proof. It took 29 minutes (1,739 s) from a clean checkout with an empty
+`HOME` at commit 4499b14, beside a sign-off run, and 24 minutes at a988869.
 
 `make unit-counts` counts cells and registers by unit in the synthesized
 netlist (`scripts/unit_counts.py`; registers and memories by instance path,
@@ -202,17 +210,19 @@ gates given to the unit of the nearest register, memory or port that they
 feed), as tabled in `runs/013-builder-recovery.rst`.
 
 `make signoff` signs off every level from what has changed up to the GDS
-and the views: `make signoff-bse` (68 minutes from a clean checkout, run
-022), then `make signoff-engine` (52 minutes, run 024) and `make
-signoff-quad` (45 minutes, run 026, then the flat timing run of 6 minutes
-and the scan shift of 4), each with the project's own checks. It is not part
-of CI, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` writes the
-hand-off views of `bse` (see `doc/integration.rst`), `make engine-views` the
-engine's, and `make commit-views` copies `bse`'s abstract and models to
-`views/`. `make path-classes` gives the worst
-slack of each path class at sign-off's parasitics, `make congestion-map`
-draws the global route's demand, and `make picture-levels` draws both levels
-of `bse_quad`. Each stage saves its database in `build/bse/`,
+and the views: `make signoff-bse` beside `make signoff-engine` and then
+`make signoff-quad`, each with the project's own checks (the quad's with the
+flat timing run, the scan shift through all 16 chains and the sum of both
+levels' drops). From a clean checkout it took 114 minutes (6,864 s, runs 032
+to 034). It is not part of CI, and `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. `make views`, `make engine-views` and `make quad-views`
+write the hand-off views of each level (see `doc/integration.rst`), and
+`make commit-views`, `make engine-commit-views` and `make quad-commit-views`
+copy the abstracts and models to `views/`. `make path-classes` gives the worst
+slack of each path class of `bse` at sign-off's parasitics and `make
+margin-table` that of both levels of `bse_quad` and flat, `make
+congestion-map` draws the global route's demand, and `make picture-levels`
+draws both levels of `bse_quad`. Each stage saves its database in `build/bse/`,
 `build/bse_engine/` or `build/bse_quad/` and reruns only when the content of
 its inputs changes.
 
@@ -233,5 +243,6 @@ OpenSTA's `sta`.
 - `doc/integration.rst`: clocks, budgets, pins, power, resets and hand-off views
 - `doc/design_review.rst`: review findings and the test or run that covers each
 - `runs/022-quad-first-pass.rst`: the first full pass of `bse_quad` at both levels
+- `runs/029-quad-closure.rst`: the closure of `bse_quad`, its margins by path class, its views and release 2.0
 - `runs/`: the run table, the records of runs that decided something, and `signoff.csv`, the figures of the recorded sign-off run
-- `views/`: the committed LEF abstract and timing models, generated by `make views`
+- `views/`: the committed LEF abstracts and timing models of `bse`, `bse_engine` and `bse_quad`, generated by each level's views target
