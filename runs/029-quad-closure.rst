@@ -290,7 +290,8 @@ chains (157 s of simulation), flat timing, the sum of both levels' drops and
 its proof. ``runs/signoff.csv`` changed only by the top's power, which run
 026 could not record. With it committed (4ccd433), ``signoff run --release``
 ran at both levels in the same checkout, the engine's beside the top's record
-run and the top's after it (51 minutes). Lock, rebuilt and record pass at both:
+run and the top's after it (49 and 51 minutes). Lock, rebuilt and record pass
+at both:
 
 ::
 
