@@ -201,8 +201,9 @@ its routing and slack checks, early run, frame and chain checks and proof,
 then the top's flow on those views through detailed routing, its routing and
 slack checks, early run, memory, utilization, pin and chain checks, the scan
 shift through all 16 chains with the engines' netlist in them, and its
-proof. It took 29 minutes (1,739 s) from a clean checkout with an empty
-`HOME` at commit 4499b14, beside a sign-off run, and 24 minutes at a988869.
+proof. It took 32 minutes (1,910 s) from a clean checkout with an empty
+`HOME` at commit cac5ba9, beside a sign-off run, and 24 minutes at a988869
+on an idle machine.
 
 `make unit-counts` counts cells and registers by unit in the synthesized
 netlist (`scripts/unit_counts.py`; registers and memories by instance path,
