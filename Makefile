@@ -244,6 +244,7 @@ equivalence: $(BUILD)/eq/pass
 # the engine partition and the four-engine top
 include flow/engine/engine.mk
 include flow/quad/quad.mk
+include eco/eco.mk
 
 # worst setup (SS) and hold (FF) slack of each path class of the four-engine derivative at the engine,
 # at the top on the engine's model and flat, from sign-off's netlists and parasitics, one level, mode
