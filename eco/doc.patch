@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 5093e89..c109fce 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -43,7 +43,8 @@ Block packet
+@@ -43,7 +43,8 @@
  A block packet is one header beat followed by the block's *n* bytes,
  eight to a beat, with ``tlast`` on the last beat. Byte 0 of the block is in
  ``tdata[7:0]`` of the first data beat. Unused bytes of the last beat are
@@ -12,7 +10,7 @@ index 5093e89..c109fce 100644
  
  ==========  ===============  ==================================================
  Bits        Field            Meaning
-@@ -57,8 +58,8 @@ Bits        Field            Meaning
+@@ -57,8 +58,8 @@
  Configuration packet
  ~~~~~~~~~~~~~~~~~~~~
  
@@ -23,7 +21,7 @@ index 5093e89..c109fce 100644
  
  =====  ==============  =====================================================
  Bits   Field           Meaning
-@@ -73,6 +74,24 @@ after it. A configuration that would leave no built engine enabled is ignored
+@@ -73,6 +74,24 @@
  (enables and stream ID keep their values) and is answered by a configuration
  error status, in input order.
  
@@ -48,7 +46,7 @@ index 5093e89..c109fce 100644
  Output packets
  --------------
  
-@@ -104,8 +123,11 @@ Bits   Field       Meaning
+@@ -104,8 +123,11 @@
  =====  ==========  =================================================================
  
  A configuration error status is a packet of one status word with CFG = 1, the
@@ -62,7 +60,7 @@ index 5093e89..c109fce 100644
  packet are a prefix of the block's true packet and must be discarded.
  
  Block bit string
-@@ -149,9 +171,12 @@ Case                                       Outcome
+@@ -149,9 +171,12 @@
  bytes
  no ``tlast`` on the last beat              beats are discarded up to and including the next
                                             ``tlast``, LEN is set
@@ -76,7 +74,7 @@ index 5093e89..c109fce 100644
  =========================================  ====================================================
  
  Order and shared resources
-@@ -161,17 +186,26 @@ Order and shared resources
+@@ -161,17 +186,26 @@
  Where requests meet                   Outcome
  ====================================  ==============================================================
  several engines idle                  the lowest-numbered idle enabled engine takes the block
@@ -108,11 +106,9 @@ index 5093e89..c109fce 100644
  same symbol counted back to back      every update is counted, the count path forwards updates in
                                        flight
  symbol-buffer banks                   each engine's phases use the banks exclusively, except the
-diff --git a/doc/specification.rst b/doc/specification.rst
-index e4f338b..02fb87b 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -368,7 +368,23 @@ the previous start. The first beat of a packet is accepted only when a block
+@@ -368,7 +368,24 @@
  could start from it at once (an enabled engine idle, pacing elapsed, room in
  the order queue), so a block's wait for an engine is spent before its header
  is accepted. A configuration beat offered at that point is taken without
@@ -129,8 +125,9 @@ index e4f338b..02fb87b 100644
 +beat was expected keeps it at 1, so ``s_axis_tuser`` on a later beat of a
 +packet changes nothing.
 +
-+An order-queue entry holds 11 bits: header-only, ORG, CFG, the engine (the
-+tag for a header-only entry) and the stream ID. A header-only beat pushes its
++An order-queue entry holds 11 bits: header-only, ORG, status-only (set for a
++configuration error and for a header-only packet), the engine (the tag for a
++header-only entry) and the stream ID. A header-only beat pushes its
 +entry from the input slice without starting an engine or pacing. The arbiter
 +forms the status word of a CFG or header-only entry itself and writes it to
 +the FIFO, and the entry leaves when that word has been written. Four such starts at 32 KiB take 4 x 36,468 = 145,872

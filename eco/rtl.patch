@@ -1,17 +1,17 @@
-diff --git a/rtl/bse_dispatch.sv b/rtl/bse_dispatch.sv
-index cc26f8f..56046c6 100644
 --- a/rtl/bse_dispatch.sv
 +++ b/rtl/bse_dispatch.sv
-@@ -30,6 +30,8 @@ module bse_dispatch #(
+@@ -29,7 +29,9 @@
+   input  logic [ENGINES-1:0] engine_idle,
  
    output logic               order_valid,
-   output logic               order_config_error,
+-  output logic               order_config_error,
++  output logic               order_status_only,
 +  output logic               order_header_only,
 +  output logic               order_origin_error,
    output logic [1:0]         order_engine,
    output logic [5:0]         order_stream,
    input  logic               order_pop
-@@ -89,8 +91,12 @@ module bse_dispatch #(
+@@ -89,8 +91,12 @@
    logic               start_possible;
    logic               start_possible_q;
    logic               config_offered;
@@ -25,7 +25,7 @@ index cc26f8f..56046c6 100644
    logic [2:0]         order_head;
    logic [2:0]         order_tail;
    logic [3:0]         order_count;
-@@ -102,14 +108,15 @@ module bse_dispatch #(
+@@ -102,14 +108,15 @@
    // a block's wait for an engine or for pacing is spent before its header is accepted
    assign start_possible = state == DISPATCH_IDLE && !slice_valid && !skid_valid && pace_count == 16'd0
                            && candidates != '0 && !order_full;
@@ -43,7 +43,7 @@ index cc26f8f..56046c6 100644
      end
    end
  
-@@ -122,13 +129,18 @@ module bse_dispatch #(
+@@ -122,13 +129,18 @@
      end
    end
  
@@ -66,7 +66,7 @@ index cc26f8f..56046c6 100644
      end
    end
  
-@@ -181,8 +193,9 @@ module bse_dispatch #(
+@@ -181,8 +193,9 @@
    end
  
    // packet decode
@@ -77,7 +77,7 @@ index cc26f8f..56046c6 100644
    assign config_take  = state == DISPATCH_IDLE && slice_valid && slice_user && !order_full;
    assign config_good  = (slice_data[ENGINES-1:0] & BUILT_ENGINES) != '0;
    assign config_error = config_take && !config_good;
-@@ -218,7 +231,7 @@ module bse_dispatch #(
+@@ -218,7 +231,7 @@
    assign byte_last     = block_end;
    assign byte_flag_len = padding || !beat_last;
  
@@ -86,7 +86,7 @@ index cc26f8f..56046c6 100644
                        || (state == DISPATCH_DISCARD && slice_valid);
  
    always_ff @(posedge clk) begin
-@@ -296,14 +309,17 @@ module bse_dispatch #(
+@@ -296,14 +309,19 @@
    end
  
    // order queue
@@ -95,40 +95,34 @@ index cc26f8f..56046c6 100644
    assign order_full = order_count[3];
    assign order_valid = order_count != 4'd0;
 -  assign {order_config_error, order_engine, order_stream} = order_entry[order_head];
-+  assign {order_header_only, order_origin_error, order_config_error, order_engine, order_stream} = order_entry[order_head];
++  assign {order_header_only, order_origin_error, order_status_only, order_engine, order_stream} = order_entry[order_head];
 +
-+  // a header-only entry carries the header's tag in place of an engine
++  // a configuration error and a header-only packet are both answered by one status word without an
++  // engine, so one bit marks both; a header-only entry carries the header's tag in place of an engine
 +  assign entry_engine = header_only_take ? slice_data[63:62] : engine_index;
  
    always_ff @(posedge clk) begin
      if (order_push) begin
 -      order_entry[order_tail] <= {config_error, engine_index, stream_id};
-+      order_entry[order_tail] <= {header_only_take, slice_origin_error, config_error, entry_engine, stream_id};
++      order_entry[order_tail] <= {header_only_take, slice_origin_error, config_error || header_only_take, entry_engine,
++                                  stream_id};
      end
    end
  
-diff --git a/rtl/bse_out_arbiter.sv b/rtl/bse_out_arbiter.sv
-index 6a36282..4e4ab7c 100644
 --- a/rtl/bse_out_arbiter.sv
 +++ b/rtl/bse_out_arbiter.sv
-@@ -6,6 +6,8 @@ module bse_out_arbiter #(
+@@ -5,7 +5,9 @@
+   input  logic                     rst_n,
  
    input  logic                     order_valid,
-   input  logic                     order_config_error,
+-  input  logic                     order_config_error,
++  input  logic                     order_status_only,
 +  input  logic                     order_header_only,
 +  input  logic                     order_origin_error,
    input  logic [1:0]               order_engine,
    input  logic [5:0]               order_stream,
    output logic                     order_pop,
-@@ -42,6 +44,7 @@ module bse_out_arbiter #(
-   logic           selected_status;
-   logic           accept_word;
-   logic           discard_word;
-+  logic           status_only;
-   logic           error_load;
-   logic [64:0]    error_word;
-   logic           buffer_in_valid;
-@@ -78,9 +81,11 @@ module bse_out_arbiter #(
+@@ -78,9 +80,10 @@
    assign accept_word  = state == ARBITER_PASS && !skid_valid && selected_valid;
    assign discard_word = state == ARBITER_DISCARD && selected_valid;
  
@@ -136,37 +130,40 @@ index 6a36282..4e4ab7c 100644
 -  assign error_load = state == ARBITER_IDLE && order_valid && order_config_error;
 -  assign error_word = {1'b1, 1'b0, 1'b1, 4'd0, order_stream, 52'd0};
 +  // configuration error and header-only status, formed here without an engine
-+  assign status_only = order_config_error || order_header_only;
-+  assign error_load  = state == ARBITER_IDLE && order_valid && status_only;
-+  assign error_word  = {1'b1, 1'b0, order_config_error, order_header_only && order_origin_error, order_header_only,
-+                        order_header_only ? order_engine : 2'd0, order_stream, 52'd0};
++  assign error_load = state == ARBITER_IDLE && order_valid && order_status_only;
++  assign error_word = {1'b1, 1'b0, !order_header_only, order_header_only && order_origin_error, order_header_only,
++                       order_header_only ? order_engine : 2'd0, order_stream, 52'd0};
  
    assign buffer_in_valid = accept_word || error_load;
    assign buffer_in_word  = error_load ? error_word : {selected_status, selected_data};
-@@ -151,7 +156,7 @@ module bse_out_arbiter #(
+@@ -151,7 +154,7 @@
        case (state)
          ARBITER_IDLE: begin
            if (order_valid) begin
 -            state <= order_config_error ? ARBITER_FINISH : ARBITER_PASS;
-+            state <= status_only ? ARBITER_FINISH : ARBITER_PASS;
++            state <= order_status_only ? ARBITER_FINISH : ARBITER_PASS;
            end
          end
          ARBITER_PASS: begin
-diff --git a/rtl/bse_quad.sv b/rtl/bse_quad.sv
-index fc5bd13..68aeb2c 100644
 --- a/rtl/bse_quad.sv
 +++ b/rtl/bse_quad.sv
-@@ -73,6 +73,8 @@ module bse_quad (
+@@ -72,7 +72,9 @@
+   logic [ENGINES-1:0]       start_sent;
  
    logic                     order_valid;
-   logic                     order_config_error;
+-  logic                     order_config_error;
++  logic                     order_status_only;
 +  logic                     order_header_only;
 +  logic                     order_origin_error;
    logic [1:0]               order_engine;
    logic [5:0]               order_stream;
    logic                     order_pop;
-@@ -145,7 +147,9 @@ module bse_quad (
-     .order_config_error (order_config_error),
+@@ -142,10 +144,12 @@
+     .byte_flag_len      (byte_flag_len),
+     .engine_idle        (engine_free),
+     .order_valid        (order_valid),
+-    .order_config_error (order_config_error),
++    .order_status_only  (order_status_only),
      .order_engine       (order_engine),
      .order_stream       (order_stream),
 -    .order_pop          (order_pop)
@@ -176,7 +173,12 @@ index fc5bd13..68aeb2c 100644
    );
  
    // the engine never reads start_length (the dispatcher counts the bytes), so the slice does not carry it
-@@ -246,6 +250,8 @@ module bse_quad (
+@@ -242,10 +246,12 @@
+     .clk                (core_clk),
+     .rst_n              (core_logic_rst_n),
+     .order_valid        (order_valid),
+-    .order_config_error (order_config_error),
++    .order_status_only  (order_status_only),
      .order_engine       (order_engine),
      .order_stream       (order_stream),
      .order_pop          (order_pop),
