@@ -60,18 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=edges",
-      "+test=order",
-      "+test=config",
-      "+test=config_four",
-      "+test=errors",
-      "+test=burst +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_out +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=reset_offsets +seed=5",
-      "+test=random_start +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=edges +cases=build/eco/src/tests/cases +then=headers_busy",
+      "+test=order +cases=build/eco/src/tests/cases",
+      "+test=config +cases=build/eco/src/tests/cases +then=headers",
+      "+test=config_four +cases=build/eco/src/tests/cases +then=queue_full,queue_edge",
+      "+test=errors +cases=build/eco/src/tests/cases +then=header_alone,tuser_discard,tuser_data",
+      "+test=burst +cases=build/eco/src/tests/cases +seed=1",
+      "+test=reset_core +cases=build/eco/src/tests/cases +seed=2 +then=headers_reset",
+      "+test=reset_out +cases=build/eco/src/tests/cases +seed=3 +then=headers_reset",
+      "+test=reset_both +cases=build/eco/src/tests/cases +seed=4 +then=headers_reset",
+      "+test=reset_offsets +cases=build/eco/src/tests/cases +seed=5 +then=headers_reset",
+      "+test=random_start +cases=build/eco/src/tests/cases +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +then=header_alone"
     ],
     "defines": [
       "BSE_ENGINES=4"

@@ -108,13 +108,10 @@
  symbol-buffer banks                   each engine's phases use the banks exclusively, except the
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -368,7 +368,24 @@
- could start from it at once (an enabled engine idle, pacing elapsed, room in
- the order queue), so a block's wait for an engine is spent before its header
- is accepted. A configuration beat offered at that point is taken without
--waiting for an engine. Four such starts at 32 KiB take 4 x 36,468 = 145,872
-+waiting for an engine.
-+
+@@ -372,6 +372,23 @@
+ cycles, less than one block time, so the sustained rate is unchanged. A block
+ that waits for an earlier block's packet is not counted in the engine time.
+ 
 +A configuration or header-only beat that was offered and refused in one cycle
 +is accepted in the next if the order queue then has a free entry for it and
 +for any beat already in the input slice or its skid register. The conditions
@@ -130,7 +127,8 @@
 +header-only entry) and the stream ID. A header-only beat pushes its
 +entry from the input slice without starting an engine or pacing. The arbiter
 +forms the status word of a CFG or header-only entry itself and writes it to
-+the FIFO, and the entry leaves when that word has been written. Four such starts at 32 KiB take 4 x 36,468 = 145,872
- cycles, less than one block time, so the sustained rate is unchanged. A block
- that waits for an earlier block's packet is not counted in the engine time.
++the FIFO, and the entry leaves when that word has been written.
++
+ Clocks and resets
+ -----------------
  

@@ -2,7 +2,7 @@
 # sources, and every later stage read from that copy
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/doc.patch
+ECO_PATCHES := eco/rtl.patch eco/doc.patch eco/model.patch eco/cases.patch eco/bench.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv doc/*.rst tb/*.sv model/*.py tests/*.py tests/*.sv tests/cases/*))
 
 .PHONY: eco-src
