@@ -253,6 +253,8 @@ MARGIN_DIR ?= $(QUAD_BUILD)/margins
 MARGIN_THREADS := 4
 MARGIN_SESSIONS := $(foreach level,engine top flat,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
 MARGIN_SIGNOFF := build/signoff
+# the top's run; MARGIN_TOP=bse_quad_eco with QUAD_BUILD=build/eco takes the table of release 2.1
+MARGIN_TOP ?= bse_quad
 MARGIN_SETTINGS = MARGIN_DIR=$(MARGIN_DIR) MARGIN_MODE=$(word 1,$(subst _, ,$*)) MARGIN_CORNER=$(word 2,$(subst _, ,$*))
 
 .PHONY: margin-table
@@ -262,7 +264,7 @@ margin-table:
 	@status=0; \
 	$(MAKE) -k -j 2 --no-print-directory $(addprefix margin-,$(MARGIN_SESSIONS)) || status=1; \
 	python3 scripts/margin_table.py $(MARGIN_DIR) --out $(MARGIN_DIR)/margins.txt \
-	    --signoff engine $(MARGIN_SIGNOFF)/bse_engine/report.json --signoff top $(MARGIN_SIGNOFF)/bse_quad/report.json || status=1; \
+	    --signoff engine $(MARGIN_SIGNOFF)/bse_engine/report.json --signoff top $(MARGIN_SIGNOFF)/$(MARGIN_TOP)/report.json || status=1; \
 	exit $$status
 
 margin-engine_%: FORCE
@@ -272,14 +274,14 @@ margin-engine_%: FORCE
 	@tail -2 $(MARGIN_DIR)/engine_$*.log
 
 margin-top_%: FORCE
-	@$(QUAD_ENV) QUAD_THREADS=$(MARGIN_THREADS) MARGIN_LEVEL=top $(MARGIN_SETTINGS) MARGIN_PARASITICS=$(MARGIN_SIGNOFF)/bse_quad/parasitics \
+	@$(QUAD_ENV) QUAD_THREADS=$(MARGIN_THREADS) MARGIN_LEVEL=top $(MARGIN_SETTINGS) MARGIN_PARASITICS=$(MARGIN_SIGNOFF)/$(MARGIN_TOP)/parasitics \
 	    MARGIN_TIMER_HOOK=tools/signoff_timing.tcl /usr/bin/time -f 'top $*: %e s' \
 	    $(LAYOUT) flow/quad/path_classes.tcl > $(MARGIN_DIR)/top_$*.log 2>&1 || { tail -5 $(MARGIN_DIR)/top_$*.log; exit 1; }
 	@tail -2 $(MARGIN_DIR)/top_$*.log
 
 margin-flat_%: FORCE
-	@MARGIN_LEVEL=flat $(MARGIN_SETTINGS) MARGIN_PARASITICS=$(MARGIN_SIGNOFF)/bse_quad/parasitics \
-	    MARGIN_ENGINE_OUT=$(MARGIN_SIGNOFF)/bse_engine MARGIN_TOP_NETLIST=$(MARGIN_SIGNOFF)/bse_quad/layout/final.v \
+	@MARGIN_LEVEL=flat $(MARGIN_SETTINGS) MARGIN_PARASITICS=$(MARGIN_SIGNOFF)/$(MARGIN_TOP)/parasitics \
+	    MARGIN_ENGINE_OUT=$(MARGIN_SIGNOFF)/bse_engine MARGIN_TOP_NETLIST=$(MARGIN_SIGNOFF)/$(MARGIN_TOP)/layout/final.v \
 	    MARGIN_LIB_DIR=$(LIB_DIR) MARGIN_MACRO_LIBS="$(MACRO_LIBS)" /usr/bin/time -f 'flat $*: %e s' \
 	    sta -threads $(MARGIN_THREADS) -no_init -no_splash -exit flow/quad/path_classes.tcl > $(MARGIN_DIR)/flat_$*.log 2>&1 \
 	    || { tail -5 $(MARGIN_DIR)/flat_$*.log; exit 1; }
@@ -304,7 +306,9 @@ ci:
 	python3 scripts/check_macro_pins.py
 	$(MAKE) reset-check
 	$(MAKE) lib
-	$(MAKE) -j 2 --output-sync=recurse ci-bse ci-levels
+	$(MAKE) eco-src
+	python3 -m unittest discover -s $(ECO_SRC)/model
+	$(MAKE) -j 3 --output-sync=recurse ci-bse ci-levels ci-eco-function
 
 # bench with coverage and mutants, the flow to GDS, the router's rules and slack in both modes against
 # the pending list, the floorplan, layout and cell checks, the early run, the scan shift and the proof
@@ -329,23 +333,40 @@ ci-levels:
 	$(MAKE) engine-check
 	$(MAKE) engine-equivalence
 	$(MAKE) quad-final
+	$(MAKE) -j 2 --output-sync=recurse ci-quad-layout ci-eco-layout
+
+ci-quad-layout:
 	signoff run signoff/bse_quad.toml --only routing,slack --out build/signoff/quad_route -j 2
 	$(MAKE) quad-early
 	$(MAKE) quad-check
 	$(MAKE) quad-scan-check
 	$(MAKE) quad-equivalence
 
+# the ECO of release 2.1: its bench with mutants on the patched copy, then the ECO stage on the top's
+# routed database with the router's rules and slack, the proof against the patched RTL and the chains
+ci-eco-function:
+	signoff run signoff/bse_quad_eco.toml --only lock,design,bench,mutants --out build/signoff/eco_function -j 4
+
+ci-eco-layout:
+	$(MAKE) eco-final
+	signoff run signoff/bse_quad_eco.toml --only routing,slack --out build/signoff/eco_route -j 2
+	$(MAKE) eco-equivalence
+	$(MAKE) eco-scan-chains
+
 # every level from what has changed up to its GDS and views, its whole sign-off run and the project's own
 # checks; outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-bse signoff-engine signoff-quad ci-bse ci-levels quad-check flat-timing
-# the flat block runs beside the two levels, the engine before the top; its output is printed at the end
+.PHONY: signoff signoff-bse signoff-engine signoff-quad signoff-eco ci-bse ci-levels ci-quad-layout ci-eco-function ci-eco-layout \
+    quad-check flat-timing
+# the flat block runs beside the two levels, the engine before the top and the top's ECO after it; the
+# flat block's output is printed at the end
 signoff:
 	@status=0; \
 	$(MAKE) lib || exit 1; \
 	$(MAKE) signoff-bse > build/signoff-bse.out 2>&1 & flat=$$!; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-quad || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	wait $$flat || status=1; \
 	cat build/signoff-bse.out; \
 	exit $$status
@@ -379,6 +400,17 @@ signoff-quad: quad-gds quad-views
 	$(MAKE) quad-equivalence || status=1; \
 	exit $$status
 
+# release 2.1, the ECO on the top's routed database, signed off after 2.0's top with the same own checks
+signoff-eco: eco-gds eco-views
+	@status=0; \
+	signoff run signoff/bse_quad_eco.toml --out build/signoff/bse_quad_eco -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-check || status=1; \
+	$(MAKE) eco-scan-check || status=1; \
+	$(MAKE) flat-timing FLAT_TOP=bse_quad_eco FLAT_DIR=$(ECO_BUILD)/flat_timing || status=1; \
+	python3 scripts/check_levels.py ir --top build/signoff/bse_quad_eco/report.json --engine build/signoff/bse_engine/report.json || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	exit $$status
+
 # the quad's targets across its levels: memories, flat-equivalent utilization, pin order and sides, chains
 QUAD_UTILIZATION := 0.545
 quad-check: $(QUAD_BUILD)/final.def $(ENGINE_BUILD)/final.def
@@ -404,13 +436,15 @@ quad-scan-check: $(QUAD_BUILD)/final.v $(ENGINE_BUILD)/final.v
 # timing of both levels' final netlists and parasitics as one design, each mode and corner in a session
 # of its own, from the sign-off runs' netlists and extraction
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
-FLAT_DIR := $(QUAD_BUILD)/flat_timing
+FLAT_DIR ?= $(QUAD_BUILD)/flat_timing
+# the top's sign-off run; FLAT_TOP=bse_quad_eco with FLAT_DIR=build/eco/flat_timing times release 2.1
+FLAT_TOP ?= bse_quad
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@for session in $(FLAT_SESSIONS); do \
 	    mode=$${session%_*}; corner=$${session#*_}; \
 	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/quad_$$mode.sdc \
-	      FLAT_TOP_OUT=build/signoff/bse_quad FLAT_ENGINE_OUT=build/signoff/bse_engine FLAT_REPORT_DIR=$(FLAT_DIR) \
+	      FLAT_TOP_OUT=build/signoff/$(FLAT_TOP) FLAT_ENGINE_OUT=build/signoff/bse_engine FLAT_REPORT_DIR=$(FLAT_DIR) \
 	      FLAT_LIB_DIR=$(LIB_DIR) FLAT_MACRO_LIBS="$(MACRO_LIBS)" \
 	      sta -no_init -no_splash -exit flow/flat_timing.tcl > $(FLAT_DIR)/$$session.log 2>&1; \
 	      echo $$? > $(FLAT_DIR)/$$session.status ) & \

@@ -24,6 +24,7 @@ CLASSES = [
     ("reset register to engine rst_n", "func", ALL, "setup hold", "engine rst_n"),
     ("out slices to the arbiter", "func", BOTH, "setup hold", "out slices to arbiter"),
     ("arbiter to the FIFO", "func", BOTH, "setup hold", "arbiter to fifo"),
+    ("order queue head to the status word", "func", BOTH, "setup hold", "order head to status word"),
     ("top registers, flop to flop", "func", BOTH, "setup hold", "top registers"),
     ("reset synchronizers onward", "func", BOTH, "setup hold", "reset release"),
     ("move-to-front, list to list", "func", ENGINE | FLAT, "setup hold", "mtf list to list"),

@@ -124,3 +124,16 @@ built = "build/eco/views/bse_quad_TT.lib"
 [[rebuilt]]
 committed = "views/2.1/bse_quad_FF.lib"
 built = "build/eco/views/bse_quad_FF.lib"
+
+# what the ECO changes, bounded at the ECO's own count (eco/layout.tcl writes it): 70 cells added, of
+# which 17 registers; 4 gates replaced; 142 nets edited and 5 more moved by the router, with the nets
+# that now cross the strip's centre from the dispatcher to the arbiter among them
+[[goal]]
+figure = "cells_added"
+max = 70
+[[goal]]
+figure = "cells_removed"
+max = 4
+[[goal]]
+figure = "nets_rerouted"
+max = 147

@@ -165,6 +165,8 @@ if {$mode eq "func"} {
     path_class "out slices to arbiter" {setup hold} \
         -from [objects cells g_engine*.u_out_slice.*] -to [objects pins u_arbiter.*/D]
     path_class "arbiter to fifo" {setup hold} -from [objects cells u_arbiter.*] -to [objects pins u_fifo.*/D]
+    path_class "order head to status word" {setup hold} \
+        -from [objects cells u_dispatch.order_head*] -to [objects pins {u_arbiter.main_word*/D u_arbiter.skid_word*/D}]
     path_class "top registers" {setup hold} -from $top_registers -to $top_register_inputs
     path_class "reset release" {setup hold} \
         -from [objects cells {u_core_reset_sync.* u_core_reset_stage.* u_out_reset_sync.* u_out_reset_stage.*}]
