@@ -105,10 +105,10 @@ modes = ["shift"]
 reason = "asynchronous reset inputs, held inactive by the tester while the chains shift"
 
 # a dispatcher that holds block 4 until block 3's status word has left keeps four blocks in flight
+# (2.0's fault, planted in the patched copy, since the ECO's patches do not apply over it without fuzz)
 # and every block's time, and only the turnaround shows it; the workload run fails on it
 [[fault]]
-patch = "tests/faults/hold_block4.patch"
-build = "make eco-src"
+patch = "eco/faults/hold_block4.patch"
 fails = "bench"
 
 # 2.1's committed abstract and models against the ones just built
