@@ -7,7 +7,11 @@ through it by hand. A second reading later added three cases on resets and
 configuration errors (S1 to S3). The change that assigns codes one table at
 a time was read the same way, given only the specification and the change,
 and added B1 and B2. The four-engine derivative was read the same way, given
-the requirements and its plan, and added Q1 to Q4. The findings, the fix now in the design and
+the requirements and its plan, and added Q1 to Q4. The functional ECO of
+``bse_quad`` (release 2.1) was read the same way, given the requirements, the
+plan, and the released interface, specification, dispatcher and arbiter, and
+added E1 to E5. E1 and E2 are faults of the released dispatcher, which ``bse``
+1.1 shares. The findings, the fix now in the design and
 the test or run that covers each are listed below. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -194,6 +198,64 @@ their plusargs (``test=NAME``).
      - ``test=burst`` (back-to-back short blocks with backpressure, every
        status word's CRC and tag checked against the model) and the other
        runs of the quad's list, and the flat timing run across the boundary
+   * - E1
+     - Header A (*n* = 8), its one data beat without ``tlast``, then a
+       configuration with ``tlast`` = 0. ``expect_header`` takes
+       ``tlast || tuser`` = 1 while the dispatcher stays in
+       ``DISPATCH_DISCARD``, so the next header waits for a start that needs
+       ``DISPATCH_IDLE``, and the input hangs until ``core_rst_n``. A data
+       beat with ``tuser`` = 1 inside a block hangs ``DISPATCH_STREAM`` the
+       same way.
+     - high
+     - ``expect_header`` follows ``tlast``, and a configuration taken where
+       a first beat was expected keeps it set. The interface says that beats
+       inside a packet are data or discarded whatever their ``tuser``.
+     - The cases ``tuser_discard`` and ``tuser_data``, which hang the input
+       on 2.0's RTL (the bench's watchdog, run 038) and pass on the ECO's, the
+       ECO's gate simulation and the equivalence proof of its routed netlist
+       (runs 040 and 044)
+   * - E2
+     - Eight entries in the order queue, slice and skid register empty. A
+       refused configuration sets ``config_offered`` and is accepted next
+       cycle into the slice, and a second one into the skid register, against
+       the interface's order-queue row.
+     - medium
+     - The registered term that admits a configuration or a header-only beat
+       also requires a free entry for it and for any beat in the slice or skid
+       register.
+     - The case ``queue_full`` and the bench's check that no first beat is
+       accepted while 24 one-word packets wait (``s_axis_tready`` stays low
+       with the queue full), which fails on 2.0's RTL (run 038) and passes on
+       the ECO's
+   * - E3
+     - CI ran the ECO's bench on the patched RTL and the ECO's routing and
+       slack. A hand edit that wires the new entry bit's multiplexer to
+       ``order_tail`` in place of ``order_head`` passes all of them.
+     - medium
+     - CI proves the ECO's routed netlist equal to the patched RTL and
+       traces its scan chains.
+     - CI's ECO stage, and that miswiring planted once in a copy of the ECO
+       script, which the proof refutes at ``m_axis_tdata[61]`` (run 039)
+   * - E4
+     - A header-only beat with *n* = 1 and origin 1. "Every other field 0"
+       gives ORG = 0, while the Errors row for an origin pointer not less than
+       *n* gives ORG = 1.
+     - low
+     - The status word of a header-only packet carries ORG as for any
+       header, from one more bit in each order-queue entry.
+     - The case ``header_alone``, whose bad origin pointer expects ORG = 1
+   * - E5
+     - The arbiter that forms the status word is east of the strip's centre.
+       The change adds gates there, nets from the queue head across the
+       centre, and a gate on the path from the queue head to the status word.
+     - low
+     - The arbiter's new gates are placed east of centre and the
+       dispatcher's west. The nets that now cross the centre are counted in
+       the ECO's ``nets_rerouted`` goal. Entry bit 8 marks every entry
+       answered without an engine, so the load of the status word keeps 2.0's
+       select path, and the new bits join after the word's multiplexer.
+     - The margin table's classes "order queue head to the status word" and
+       "top registers, flop to flop" against 2.0's (run 045)
 
 The same reading worked four cases through the change without a fault. The
 worst 32 KiB block stays inside the block budget (the rows add up to

@@ -350,3 +350,37 @@ is that of ``bse``, with chains of 2,459 to 2,460 flops.
 The static drop is shared between the levels: 1.2% per rail inside an
 engine and 1.8% in the top, 3% in all. The top's M9 straps carry its supply
 pins.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 of ``bse_quad`` is a functional ECO of 2.0's routed top. The
+ports, pins, pin order, outline, power grid, clock tree and placement of 2.0
+are kept, and the engines and their views are those of 2.0. A chip that
+placed 2.0 takes 2.1 without a change to its floorplan, wiring or
+constraints. What changes at the ports is the behaviour of the input stream.
+
+=======================================  ==========================================  ==========================================
+Case                                     2.0                                         2.1
+=======================================  ==========================================  ==========================================
+header beat with ``tlast``               *n* bytes of 0x00 coded by an engine,       one status word, no engine started (LEN,
+                                         LEN set                                     ORG as for any header, tag, stream ID)
+``tuser`` = 1 on a beat inside a         may hang the input until ``core_rst_n``     data or discarded as any beat in its place
+packet
+configuration with ``tlast`` = 0 in      hangs the input until ``core_rst_n``       discarded, the discard goes on to ``tlast``
+the discard after a missing ``tlast``
+order queue full (8 entries)             a configuration may still be accepted       no first beat accepted until an entry
+                                         into the input slice and skid register      leaves
+=======================================  ==========================================  ==========================================
+
+A header-only packet waits for neither an engine nor pacing and is not a
+block in flight. Its status word keeps its place in the output order. A DMA
+that discarded 2.0's coded block after a header with ``tlast`` now receives a
+packet of the status word alone.
+
+The views of 2.1 are built by ``make eco-views`` into ``build/eco/views/``
+with the files of the table above, and its abstract and models are committed
+under ``views/2.1/`` beside 2.0's. The abstract is 2.0's, since pins and
+obstructions did not change. The models differ from 2.0's on the paths that
+the ECO touched. The scan interface is unchanged, and the 17 new registers
+stand in chains 3 and 4, so the chains hold 2,459 to 2,474 flops.

@@ -706,3 +706,62 @@ engine, while an engine's grid carries only its own load from its M7 pins (run
 024 measured 0.87% on VDD and 0.93% on VSS inside an engine). Each level's
 sign-off judges its own share, and a project check holds the sum of the two
 levels' drops per rail to 3%.
+
+Functional ECO (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes the dispatcher and arbiter of ``bse_quad`` by a
+functional ECO on 2.0's routed top. It fixes two faults that 2.0 shares with
+``bse`` 1.1 and answers a header beat with ``tlast`` by one status word
+without an engine. The interface of 2.1 is the interface chapter with three
+changes, made in the ECO's copy of it: the header-only packet, the rule that
+``s_axis_tuser`` is read only on the first beat of a packet, and the
+order-queue row that admits no first beat while the queue is full.
+
+2.0's RTL, constraints and flow scripts are frozen, and make rebuilds 2.0's
+databases from them. The change stands in ``eco/`` as patches to the RTL, the
+interface and this chapter, the model, the cases and the testbench. Make
+applies them with no fuzz to a copy under ``build/eco/src``, from which the
+ECO's synthesis, bench, mutants and proofs read.
+
+===================================  =========================================================
+Change in the RTL                    Gates in the ECO
+===================================  =========================================================
+``expect_header`` follows ``tlast``  an AND2 that keeps ``tuser`` only where a first beat was
+                                     expected
+free entry for an offered beat       ``order_count`` + ``slice_valid`` + ``skid_valid`` < 8
+                                     from the registers' inverted outputs (MAJ and OA31),
+                                     into ``config_offered`` and the new
+                                     ``header_only_offered``
+header-only decode in the slice      ``header_only_take`` beside the block start, which now
+stage                                also needs no ``tlast``; the slice is taken and the
+                                     queue pushed for it
+two bits in each of the 8 entries    header-only (10) and ORG (9): 16 scan flops with their
+                                     write multiplexers, and a copy of the engine field's
+                                     read multiplexer for each
+entry bit 8 is status-only           set for a configuration error and for a header-only
+                                     entry, so the arbiter's load and state transition keep
+                                     2.0's select path
+tag in the engine field              a multiplexer on the entries' engine data
+status word from the arbiter         CFG cleared and LEN, ORG and the tag set for a
+                                     header-only entry, one gate after the word's
+                                     multiplexer
+===================================  =========================================================
+
+The ECO script ``eco/layout.tcl`` reads 2.0's routed database, makes these
+edits by hand in the netlist (70 cells added, 4 replaced), and places each new
+cell at the mean place of the cells that it connects, the dispatcher's west
+of the strip's centre and the arbiter's east of it, before legalizing them
+with every other cell locked. Each new register is a scan flop placed beside
+the entry's bit 8, or ``config_offered``, and follows that register in its
+chain. Only the nets whose pins changed lose their wires and are routed
+again. Fill, supply connections, the GDS merge and the views follow. Hold,
+slew, capacitance and fanout are checked after the route, and the script
+repairs them only where the edit broke them.
+
+The ECO's sign-off configuration ``signoff/bse_quad_eco.toml`` has the quad's
+limits and a ``[frozen]`` table with 2.0's routed top as the start. Ports,
+pins, pin order, outline, placement and the clock tree are kept, and the four
+replaced gates and the 17 new registers on the clock tree are its exceptions.
+The other new gates change no kept item. Goals bound the cells added and
+removed and the nets rerouted at the ECO's own count.
