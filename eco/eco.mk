@@ -122,3 +122,28 @@ eco-scan-chains: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ENGINE_BUILD)/fin
 eco-scan-check: $(ECO_BUILD)/final.v $(ENGINE_BUILD)/final.v
 	python3 scripts/quad_scan_check.py shift $(ECO_SCAN_FILES) --work $(ECO_BUILD)/scan_shift \
 	    --simulator '$(SCAN_SHIFT_SIM)' --alias '_ASAP7_75t_(L|SL)$$=_ASAP7_75t_R'
+
+# E1's and E2's cases on 2.0's RTL: a copy with every patch of eco/ but the RTL's, read by the ECO's
+# configuration whose bench runs only the cases of the two input faults, each on its own. The runs are
+# meant to fail there: the rule prints how each failed, and fails itself if one of them passes
+ECO_OLD_SRC := $(ECO_BUILD)/src-2.0
+ECO_OLD_CASES := tuser_discard tuser_data queue_full
+.PHONY: eco-cases-on-2.0
+eco-cases-on-2.0:
+	rm -rf $(ECO_OLD_SRC)
+	mkdir -p $(ECO_OLD_SRC)
+	cp -r rtl doc tb model tests $(ECO_OLD_SRC)/
+	for patch in $(filter-out eco/rtl.patch,$(ECO_PATCHES)); do \
+	    patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_OLD_SRC) < $$patch || exit 1; \
+	done
+	python3 eco/old_rtl_bench.py --design designs/bse_quad_eco.json --src $(ECO_SRC) --old-src $(ECO_OLD_SRC) \
+	    --cases $(ECO_OLD_CASES) --out $(ECO_BUILD)/cases-2.0.json
+	sed 's#^design = .*#design = "$(ECO_BUILD)/cases-2.0.json"#' signoff/bse_quad_eco.toml > $(ECO_BUILD)/cases-2.0.toml
+	signoff run $(ECO_BUILD)/cases-2.0.toml --only bench --out build/signoff/eco_cases_2.0 -j 4 -v \
+	    > $(ECO_BUILD)/cases-2.0.log 2>&1; \
+	status=0; \
+	for case in $(ECO_OLD_CASES); do \
+	    line=$$(grep -E "^ +fail run/test=$$case," $(ECO_BUILD)/cases-2.0.log); \
+	    if [ -n "$$line" ]; then echo "$$line" | sed 's/; see .*//'; else echo "$$case does not fail on 2.0's RTL"; status=1; fi; \
+	done; \
+	exit $$status
