@@ -1,7 +1,7 @@
 # equivalence of the ECO's netlist with the patched RTL, as for the quad's top: the engines compared at
 # their pins, scan_en held at 0, the scan outputs taken off and the engines' scan inputs tied low again
 ECO_EQ_NETLIST ?= $(ECO_BUILD)/final.v
-ECO_EQ_DIR := $(abspath $(shell readlink -f build))/eco/eq
+ECO_EQ_DIR := $(abspath $(shell readlink -f $(dir $(ECO_BUILD))))/$(notdir $(ECO_BUILD))/eq
 ECO_EQ_TOOL_FILES := tools/eqcheck.yaml tools/eco.mk
 
 $(ECO_BUILD)/eq/pass: $(ECO_BUILD)/eq.hash
