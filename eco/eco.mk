@@ -45,11 +45,12 @@ $(ECO_BUILD)/eq.hash: $(ECO_SRC)/MANIFEST $(ECO_EQ_NETLIST) $(ECO_BUILD)/synth.v
 ECO_ENV = $(QUAD_ENV) ECO_BUILD=$(ECO_BUILD)
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_BUILD)/final.def
-$(ECO_BUILD)/final.hash: $(QUAD_BUILD)/final.def $(QUAD_BUILD)/scan_chains.txt eco/layout.tcl $(QUAD_FLOW) $(QUAD_ENGINE_LIBS) \
+ECO_SCRIPT ?= eco/layout.tcl
+$(ECO_BUILD)/final.hash: $(QUAD_BUILD)/final.def $(QUAD_BUILD)/scan_chains.txt $(ECO_SCRIPT) $(QUAD_FLOW) $(QUAD_ENGINE_LIBS) \
     $(QUAD_FUNC_SDC) FORCE
 	$(content_hash)
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/final.hash
-	$(ECO_ENV) /usr/bin/time -f 'eco: %e s' $(LAYOUT) eco/layout.tcl > $(ECO_BUILD)/layout.log 2>&1 || (tail -20 $(ECO_BUILD)/layout.log; exit 1)
+	$(ECO_ENV) /usr/bin/time -f 'eco: %e s' $(LAYOUT) $(ECO_SCRIPT) > $(ECO_BUILD)/layout.log 2>&1 || (tail -20 $(ECO_BUILD)/layout.log; exit 1)
 	@grep -E '^(eco:|before repair|route faults|wiring faults|wns|tns|worst)' $(ECO_BUILD)/layout.log
 	@cat $(ECO_BUILD)/eco_counts.txt
 $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.def ;
@@ -147,3 +148,21 @@ eco-cases-on-2.0:
 	    if [ -n "$$line" ]; then echo "$$line" | sed 's/; see .*//'; else echo "$$case does not fail on 2.0's RTL"; status=1; fi; \
 	done; \
 	exit $$status
+
+# E3: the proof refutes a wrong hand edit. A copy of the ECO script reads the head entry's new bits
+# through two of the tail's decodes in place of the head's, and runs from the quad's routed top into a
+# folder of its own (beside a link to the flow's scripts, which it sources); the proof of that netlist against the patched RTL must fail, and the rule fails
+# if the copy is not changed or if the proof passes
+ECO_MISWIRED := build/eco_miswired
+.PHONY: eco-miswire-check
+eco-miswire-check: $(QUAD_BUILD)/final.def
+	rm -rf $(ECO_MISWIRED)
+	mkdir -p $(ECO_MISWIRED)/eco
+	ln -s $(CURDIR)/flow $(ECO_MISWIRED)/flow
+	sed 's/^set head_decode_n {_06151_ _06964_ _06963_ _06153_}$$/set head_decode_n {_06151_ _06964_ _02592_ _05990_}/' \
+	    eco/layout.tcl > $(ECO_MISWIRED)/eco/layout.tcl
+	if cmp -s eco/layout.tcl $(ECO_MISWIRED)/eco/layout.tcl; then echo "the miswiring was not planted"; exit 1; fi
+	if $(MAKE) --no-print-directory eco-equivalence ECO_BUILD=$(ECO_MISWIRED) ECO_SCRIPT=$(ECO_MISWIRED)/eco/layout.tcl \
+	    > $(ECO_MISWIRED)/make.log 2>&1; then echo "the proof passes on the miswired netlist"; exit 1; fi
+	grep -E 'NOT.EQUIVALENT|differ' $(ECO_MISWIRED)/make.log | head -5
+	grep -qE 'NOT.EQUIVALENT' $(ECO_MISWIRED)/make.log
