@@ -342,16 +342,19 @@ ci-quad-layout:
 	$(MAKE) quad-scan-check
 	$(MAKE) quad-equivalence
 
-# the ECO of release 2.1: its bench with mutants on the patched copy, then the ECO stage on the top's
-# routed database with the router's rules and slack, the proof against the patched RTL and the chains
+# the ECO of release 2.1: its bench with mutants on the patched copy and the input faults' cases failing
+# on 2.0's RTL, then the ECO stage on the top's routed database with the router's rules and slack, the
+# proof against the patched RTL, the chains, and the proof refuting a miswired copy of the ECO
 ci-eco-function:
 	signoff run signoff/bse_quad_eco.toml --only lock,design,bench,mutants --out build/signoff/eco_function -j 4
+	$(MAKE) eco-cases-on-2.0
 
 ci-eco-layout:
 	$(MAKE) eco-final
 	signoff run signoff/bse_quad_eco.toml --only routing,slack --out build/signoff/eco_route -j 2
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-scan-chains
+	$(MAKE) eco-miswire-check
 
 # every level from what has changed up to its GDS and views, its whole sign-off run and the project's own
 # checks; outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv
