@@ -234,8 +234,10 @@ their plusargs (``test=NAME``).
      - medium
      - CI proves the ECO's routed netlist equal to the patched RTL and
        traces its scan chains.
-     - CI's ECO stage, and that miswiring planted once in a copy of the ECO
-       script, which the proof refutes at ``m_axis_tdata[61]`` (run 039)
+     - CI's ECO stage, and that miswiring planted in a copy of the ECO
+       script (the head entry's new bits read through two of the tail's
+       decodes), which the proof refutes at ``m_axis_tdata[60]`` (``make
+       eco-miswire-check``, run 039, also in CI)
    * - E4
      - A header-only beat with *n* = 1 and origin 1. "Every other field 0"
        gives ORG = 0, while the Errors row for an origin pointer not less than

@@ -289,6 +289,30 @@ through the memories and for their minimum period. No stream port reaches a
 memory without a register between, so the port timing tables do not rest on
 the memories' views.
 
+Known faults of bse 1.1
+-----------------------
+
+``bse`` stays at release 1.1, whose dispatcher has two faults that
+``bse_quad`` 2.0 shares and release 2.1 of ``bse_quad`` fixes (design review
+E1 and E2):
+
+* E1, input hang. After a header whose block ends without ``tlast``, a
+  configuration beat with ``tlast`` = 0 in the discard that follows sets the
+  dispatcher's expectation of a first beat while the discard goes on, and
+  the next header is refused until ``core_rst_n``. A data beat with
+  ``tuser`` = 1 inside a block does the same. The source must drive
+  ``tuser`` = 0 on every beat after a packet's first and end every packet
+  with ``tlast``; a hang is cleared only by ``core_rst_n``.
+* E2, acceptance while the order queue is full. With 8 packets waiting for
+  their status word, a configuration can still be accepted into the input
+  slice, and a second into its skid register, before an entry leaves. Both
+  wait there and are taken in order once entries leave, so no status word
+  is lost, but ``s_axis_tready`` does not show the full queue as the
+  interface states.
+
+A header beat with ``tlast`` is coded by an engine as *n* bytes of 0x00 in
+1.1; release 2.1 of ``bse_quad`` answers it by one status word instead.
+
 Four-engine derivative
 ----------------------
 
