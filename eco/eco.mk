@@ -166,3 +166,13 @@ eco-miswire-check: $(QUAD_BUILD)/final.def
 	    > $(ECO_MISWIRED)/make.log 2>&1; then echo "the proof passes on the miswired netlist"; exit 1; fi
 	grep -E 'NOT.EQUIVALENT|differ' $(ECO_MISWIRED)/make.log | head -5
 	grep -qE 'NOT.EQUIVALENT' $(ECO_MISWIRED)/make.log
+
+# picture of the ECO in the strip: new and changed cells and the nets that cross the centre highlighted
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.def eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen BSE_LIB_DIR=$(LIB_DIR) ECO_PICTURE_DEF=$(ECO_BUILD)/final.def \
+	    ECO_PICTURE_ENGINE_LEF=$(ENGINE_VIEWS)/bse_engine.lef ECO_PICTURE_COUNTS=$(ECO_BUILD)/eco_counts.txt \
+	    ECO_PICTURE_AREA=170,5,350,35 ECO_PICTURE_RESOLUTION=0.15 ECO_PICTURE=$(abspath doc/images/bse_quad_eco_strip.png) \
+	    openroad -no_init eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || (tail -20 $(ECO_BUILD)/picture.log; exit 1)
+	@grep '^picture:' $(ECO_BUILD)/picture.log
+	@test -s doc/images/bse_quad_eco_strip.png
