@@ -749,10 +749,10 @@ status word from the arbiter         CFG cleared and LEN, ORG and the tag set fo
 ===================================  =========================================================
 
 The ECO script ``eco/layout.tcl`` reads 2.0's routed database, makes these
-edits by hand in the netlist (70 cells added, 4 replaced), and places each new
-cell at the mean place of the cells that it connects, the dispatcher's west
-of the strip's centre and the arbiter's east of it, before legalizing them
-with every other cell locked. Each new register is a scan flop placed beside
+edits by hand in the netlist (70 cells added, 4 of them in place of removed
+gates), and places each new cell at the mean place of the cells that it
+connects, the dispatcher's west of the strip's centre and the arbiter's east
+of it, before legalizing them with every other cell locked. Each new register is a scan flop placed beside
 the entry's bit 8, or ``config_offered``, and follows that register in its
 chain. Only the nets whose pins changed lose their wires and are routed
 again. Fill, supply connections, the GDS merge and the views follow. Hold,
