@@ -403,8 +403,9 @@ signoff-quad: quad-gds quad-views
 	$(MAKE) quad-equivalence || status=1; \
 	exit $$status
 
-# release 2.1, the ECO on the top's routed database, signed off after 2.0's top with the same own checks
-signoff-eco: eco-gds eco-views
+# release 2.1, the ECO on the top's routed database, signed off after 2.0's top with the same own checks;
+# its run reads the patched copy of the sources and their synthesis as well as the layout
+signoff-eco: eco-src eco-synth eco-gds eco-views
 	@status=0; \
 	signoff run signoff/bse_quad_eco.toml --out build/signoff/bse_quad_eco -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-check || status=1; \
