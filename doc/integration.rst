@@ -391,7 +391,7 @@ header beat with ``tlast``               *n* bytes of 0x00 coded by an engine,  
                                          LEN set                                     ORG as for any header, tag, stream ID)
 ``tuser`` = 1 on a beat inside a         may hang the input until ``core_rst_n``     data or discarded as any beat in its place
 packet
-configuration with ``tlast`` = 0 in      hangs the input until ``core_rst_n``       discarded, the discard goes on to ``tlast``
+configuration with ``tlast`` = 0 in      hangs the input until ``core_rst_n``        discarded, the discard goes on to ``tlast``
 the discard after a missing ``tlast``
 order queue full (8 entries)             a configuration may still be accepted       no first beat accepted until an entry
                                          into the input slice and skid register      leaves
