@@ -42,3 +42,9 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 035,cbf71ee (parasitics of 033 and 034),quad,margin table,0.0,0.0,3.8,,,162080,,make margin-table: 162 figures at the engine level top level and flat; s_axis inputs +20.1 ps top and +32.6 ps flat; top flop to flop +75.2 ps; whole-design figures within 2.1 ps of sign-off's
 036,cbf71ee (clean checkout),engine,sign-off --release,0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38293,23941,bse_engine release: SIGNOFF PASS with 30 passed; lock rebuilt (4 of 4) and record (17 of 17) pass
 037,4ccd433 (clean checkout),quad,sign-off --release,0.0,0.0,6.1,0 over reserve / 0 over capacity,0,9214,,bse_quad release: SIGNOFF PASS with 32 passed; lock rebuilt (4 of 4) record (18 of 18) levels goals and faults pass; 3083 s
+038,53e19dc,quad,bench (2.0 RTL),,,,,,,,make eco-cases-on-2.0: the ECO's bench model and cases on 2.0's RTL (every patch but the RTL's); tuser_discard and tuser_data hang (watchdog after 80262 and 80361 core cycles) and queue_full fails (input beat 25 of 35 accepted while 24 packets wait); all three pass with the RTL patch
+039,7530ac0,quad,ECO proof (plant),,,,,,,,make eco-miswire-check: the ECO script with the head entry's new bits read through two tail decodes; eqcheck NOT-EQUIVALENT at m_axis_tdata[60]
+040,a9693f6 (clean checkout),2,sign-off (routed),0.0,0.0,7.7,0 over reserve / 0 over capacity,0,83703,49056,bse in a clean-checkout make signoff with --record beside the levels: SIGNOFF PASS with 29 passed; figures as run 032 (runs/signoff.csv unchanged); own checks pass
+041,a9693f6 (clean checkout),engine,sign-off (routed),0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38293,23941,bse_engine in the same make signoff: SIGNOFF PASS with 29 passed; figures as run 033; survivors 2 27 93 94; 3325 s beside the flat block and CI
+042,a9693f6 (clean checkout),quad,sign-off (routed),0.0,0.0,6.1,0 over reserve / 0 over capacity,0,9214,,bse_quad 2.0 in the same make signoff: SIGNOFF PASS with 31 passed; levels on run 041; figures as run 034; flat timing setup 0 ps (latch) hold +3.8 ps; drop sums 2.40% and 1.72%; scan shift and proof pass
+043,a9693f6 (clean checkout),quad ECO,sign-off (routed),,,,,,,,bse_quad_eco in the same make signoff: FAIL; the patched copy of the sources and its synthesis were not made before the run (design bench coverage mutants gatesim size equiv rtl power ir and macros could not run); stopped; make signoff-eco builds them from c63f7d6

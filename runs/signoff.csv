@@ -46,3 +46,19 @@ bse_quad,setup_slack_ns,0
 bse_quad,synth_cells,9214
 bse_quad,timed_endpoints,11850
 bse_quad,wire_length_um,149125
+bse_quad_eco,bench_block_cycles,225071
+bse_quad_eco,bench_blocks_in_flight,5
+bse_quad_eco,bench_turnaround_cycles,225068
+bse_quad_eco,cell_area_um2,1967.7
+bse_quad_eco,core_area_um2,16796.2
+bse_quad_eco,die_area_um2,182910
+bse_quad_eco,excepted_endpoints,202
+bse_quad_eco,exceptions,16
+bse_quad_eco,hold_slack_ns,0.005807
+bse_quad_eco,max_delays_ns,0.714
+bse_quad_eco,period_ns,0.714
+bse_quad_eco,power_mw,353.182
+bse_quad_eco,setup_slack_ns,0
+bse_quad_eco,synth_cells,9780
+bse_quad_eco,timed_endpoints,11918
+bse_quad_eco,wire_length_um,150152
