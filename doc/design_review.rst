@@ -213,7 +213,7 @@ their plusargs (``test=NAME``).
      - The cases ``tuser_discard`` and ``tuser_data``, which hang the input
        on 2.0's RTL (the bench's watchdog, run 038) and pass on the ECO's, the
        ECO's gate simulation and the equivalence proof of its routed netlist
-       (runs 040 and 044)
+       (run 044)
    * - E2
      - Eight entries in the order queue, slice and skid register empty. A
        refused configuration sets ``config_offered`` and is accepted next

@@ -48,3 +48,6 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 041,a9693f6 (clean checkout),engine,sign-off (routed),0.0,0.0,10.4,0 over reserve / 0 over capacity,0,38293,23941,bse_engine in the same make signoff: SIGNOFF PASS with 29 passed; figures as run 033; survivors 2 27 93 94; 3325 s beside the flat block and CI
 042,a9693f6 (clean checkout),quad,sign-off (routed),0.0,0.0,6.1,0 over reserve / 0 over capacity,0,9214,,bse_quad 2.0 in the same make signoff: SIGNOFF PASS with 31 passed; levels on run 041; figures as run 034; flat timing setup 0 ps (latch) hold +3.8 ps; drop sums 2.40% and 1.72%; scan shift and proof pass
 043,a9693f6 (clean checkout),quad ECO,sign-off (routed),,,,,,,,bse_quad_eco in the same make signoff: FAIL; the patched copy of the sources and its synthesis were not made before the run (design bench coverage mutants gatesim size equiv rtl power ir and macros could not run); stopped; make signoff-eco builds them from c63f7d6
+044,c63f7d6 (clean checkout of 040 to 042),quad ECO,sign-off (routed),0.0,0.0,5.8,0 over reserve / 0 over capacity,0,9780,,bse_quad_eco: make signoff-eco with --record: SIGNOFF PASS with 32 passed; frozen 7 of 7; cells added 70 removed 4 nets rerouted 147; mutants 28 of 30 and 20 of 20; levels on 041; power 353.18 mW; drop sums 2.40% and 1.72%; flat timing hold +3.6 ps; scan shift and proof pass; 2864 s
+045,1878b65 (parasitics of 042 and 044),quad ECO,margin table,0.0,0.0,3.6,,,,,make margin-table for 2.1 and 2.0: s_axis inputs +19.4 ps top (2.0 +20.1) and +32.9 ps flat; top flop to flop +53.5 ps (2.0 +75.2) at order_count[3] to slice_beat[27]; order queue head to the status word +70.2 ps (2.0 +100.1)
+046,1878b65 (clean checkout),quad ECO,sign-off --release,0.0,0.0,5.8,0 over reserve / 0 over capacity,0,9780,,bse_quad_eco release: SIGNOFF PASS with 33 passed; record 18 of 18; rebuilt 4 of 4; levels goals and faults pass; 2384 s
