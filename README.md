@@ -9,7 +9,10 @@ second 64-bit AXI4-Stream through an asynchronous FIFO. It is one flat block,
 1.0 GHz (`out_clk`), with two engines and 22 SRAM macros. The four-engine
 derivative `bse_quad`, with the same ports and 44 SRAM macros, is built as
 two levels, the engine `bse_engine` hardened once and placed four times, and
-is signed off at both levels as release 2.0 (see below).
+is signed off at both levels as release 2.0. Release 2.1 of `bse_quad`, a
+functional ECO of 2.0's routed top that fixes two input faults and answers a
+header-only packet without an engine, is the version for chip integration
+(see below).
 
 ![routed bse](doc/images/bse_layout.png)
 
@@ -34,6 +37,7 @@ bench's two new ones. Run 032, the flat block's part of a clean-checkout
 | 1.1 | 0905791 (figures from dd29743) | 020, 021 | `SIGNOFF PASS bse: 30 passed` (`signoff run --release`) |
 | bse_quad RTL freeze | f0cde97 | 026 | RTL and outline of the four-engine derivative frozen after its first full pass; not signed off |
 | 2.0 (`bse_quad`, `bse_engine`) | 4ccd433 (layouts as in runs 024 and 026) | 032 to 037 | clean-checkout `make signoff` of cbf71ee: `SIGNOFF PASS` at `bse` (29 passed), `bse_engine` (29) and `bse_quad` (31), every own check passing; then `signoff run --release`: `SIGNOFF PASS bse_engine: 30 passed`, `SIGNOFF PASS bse_quad: 32 passed` |
+| 2.1 (`bse_quad`, functional ECO) | 1878b65 (figures from c63f7d6) | 038 to 046 | clean-checkout `make signoff` of a9693f6 (`bse`, `bse_engine`, 2.0's top: `SIGNOFF PASS`, runs 040 to 042) and `make signoff-eco` of c63f7d6 in that checkout: `SIGNOFF PASS bse_quad_eco: 32 passed`, every own check passing (run 044); then `signoff run --release`: `SIGNOFF PASS bse_quad_eco: 33 passed` (run 046) |
 
 The frozen outline is the one that 62% utilization gave at the first
 two-engine synthesis (run 003): core 341.28 x 227.61 um, die 345.60 x
@@ -149,8 +153,72 @@ What is open for `bse_quad`:
   status word, just before that word leaves the FIFO; the turnaround figure
   is the one that bounds the rate.
 
+## Release 2.1 of `bse_quad`: functional ECO
+
+![the ECO in the top's strip](doc/images/bse_quad_eco_strip.png)
+
+Release 2.1 changes the dispatcher and arbiter of `bse_quad` by a
+functional ECO on 2.0's routed top, which make still rebuilds from 2.0's
+frozen RTL, constraints and scripts. It fixes two faults that 2.0 shares
+with `bse` 1.1 (design review E1 and E2, and Known faults of bse 1.1 in the
+integration notes): an input hang after a beat with `tuser` inside a packet
+or a configuration in the discard after a missing `tlast`, and a first beat
+accepted while the order queue is full. It also answers a header beat with
+`tlast` by one status word without starting an engine. The ports, pins,
+outline, grid, clock tree and placement of 2.0 are kept, and the engines are
+2.0's.
+
+The change stands in `eco/`: patches to the RTL, the interface and
+specification text, the model, the cases and the testbench, which make
+applies with no fuzz to a copy under `build/eco/src`; the ECO script
+`eco/layout.tcl`, which edits 2.0's routed netlist by hand (70 cells added,
+4 of them in place of removed gates, 17 new scan flops in chains 3 and 4),
+places the new cells beside the logic they serve with every other cell
+locked, and reroutes only the 147 nets that it touched; and the fault that
+the ECO's sign-off plants. The picture above shows the strip with the ECO's
+cells (green), the nets that cross the strip's centre or that the router
+moved (yellow) and the centre (drawn by `make eco-picture` from the ECO's
+final DEF). The record is `runs/038-quad-eco.rst`.
+
+| Level | Sign-off | Run |
+|---|---|---|
+| `bse_quad_eco` (release 2.1 of `bse_quad`) | `SIGNOFF PASS bse_quad_eco: 32 passed`; release `33 passed` | 044, 046 |
+
+| Target | Limit | Result | Run | State |
+|---|---|---|---|---|
+| input faults E1 and E2 | fail on 2.0's RTL, pass on 2.1's | `tuser_discard` and `tuser_data` hang 2.0 (watchdog after 80,262 and 80,361 cycles), `queue_full` has a beat accepted with the queue full; all pass on 2.1 | 038 (`make eco-cases-on-2.0`), 044 | met |
+| bench, coverage, mutants of the patched RTL | pass, 90%, 85% and 70% | 16 of 16 runs; 99.8% and 99.7%; 28 of 30 and 20 of 20 (survivors 5 and 9, as 2.0) | 044 | met |
+| frozen start (2.0's routed top) | ports, pins, pin order, outline, placement, clock tree kept but for the listed cells | 0 other changes; 4 replaced gates and 17 new registers listed | 044 | met |
+| ECO size | at the ECO's own count | 70 cells added (4 in place of removed gates), 4 removed, 0 moved, 147 nets rerouted, 8 of them crossing the strip's centre | 044 (`goals` 8 of 8) | met |
+| setup, hold | no negative slack | 0 ps at the borrowing latch as 2.0, hold +5.8 ps at FF; flat: hold +3.6 ps | 044 | met |
+| equivalence | routed netlist equal to the patched RTL; a miswired edit refuted | EQUIVALENT; the miswired copy NOT-EQUIVALENT at `m_axis_tdata[60]` | 044, 039 | met |
+| scan | 16 chains within 5%, shift through all | 2,459 to 2,474 flops (0.61%), shift passes | 044 | met |
+| stream inputs' setup | 2.0's +20.1 ps or better | +19.4 ps at the top (+32.9 ps flat); same path and delays, the port budget's reference 1.0 ps later with the new registers | 045 | not met by 0.7 ps |
+| top flop to flop, queue head to status word | compared with 2.0 | +53.5 ps (2.0 +75.2), at the free-entry term; +70.2 ps (2.0 +100.1) | 045 | reported |
+| power, drop | reported; 1.8% at the top, 3% summed | 353.18 mW; 1.53% VDD and 0.79% VSS, sums 2.40% and 1.72% | 044 | estimate, met |
+| hand-off views | as 2.0's, abstract unchanged | `views/2.1/`; rebuilt 4 of 4 | 046 | met |
+
+What is open for release 2.1:
+
+- The stream inputs keep +19.4 ps at the top, 0.7 ps short of 2.0's
+  +20.1 ps; the path itself did not change (`runs/038-quad-eco.rst`).
+- The full-queue check of the bench sees a full queue only while the output
+  FIFO is full too, and its count can run low after a reset in traffic; the
+  header-only packet after a reset of the output side alone does not come in
+  the first cycle after it.
+- Mutants 5 and 9 survive as in 2.0, argued and not proved. Power and drop
+  are estimates, the scan shift runs without delays, and DRC covered 371 of
+  1,855 windows.
+
 ## What is open
 
+- `bse` stays at release 1.1 with two known input faults that release 2.1
+  of `bse_quad` fixes (design review E1 and E2; integration notes, Known
+  faults of bse 1.1). E1: after a header whose block ends without `tlast`, a
+  configuration beat with `tlast` = 0 in the discard, or a data beat with
+  `tuser` = 1 inside a block, hangs the input until `core_rst_n`. E2: with 8
+  packets waiting for their status word, a configuration can still be
+  accepted into the input slice and a second into its skid register.
 - Four mutants survive within the bars (run 020). The emitter's clock-hold
   counter bit (6) and the move-to-front clock gate held on (17) change only
   the clock gating, which the bench cannot see at the ports. The selector's
@@ -201,9 +269,14 @@ its routing and slack checks, early run, frame and chain checks and proof,
 then the top's flow on those views through detailed routing, its routing and
 slack checks, early run, memory, utilization, pin and chain checks, the scan
 shift through all 16 chains with the engines' netlist in them, and its
-proof. It took 32 minutes (1,910 s) from a clean checkout with an empty
-`HOME` at commit cac5ba9, beside a sign-off run, and 24 minutes at a988869
-on an idle machine.
+proof. For release 2.1, beside these: the ECO's bench with mutants on the
+patched copy, E1's and E2's cases run on 2.0's RTL, where they must fail
+(`make eco-cases-on-2.0`), then the ECO stage on the top's routed database
+with its routing and slack checks, the proof of its netlist against the
+patched RTL, its chains, and the proof refuting a miswired copy of the ECO
+script (`make eco-miswire-check`). It took 29 minutes (1,726 s) from a
+clean clone with an empty `HOME` at commit 819cafc, beside a sign-off run,
+and 37 minutes at a9693f6, beside three (CI aims at 30 minutes).
 
 `make unit-counts` counts cells and registers by unit in the synthesized
 netlist (`scripts/unit_counts.py`; registers and memories by instance path,
@@ -211,11 +284,12 @@ gates given to the unit of the nearest register, memory or port that they
 feed), as tabled in `runs/013-builder-recovery.rst`.
 
 `make signoff` signs off every level from what has changed up to the GDS
-and the views: `make signoff-bse` beside `make signoff-engine` and then
-`make signoff-quad`, each with the project's own checks (the quad's with the
-flat timing run, the scan shift through all 16 chains and the sum of both
-levels' drops). From a clean checkout it took 114 minutes (6,864 s, runs 032
-to 034). It is not part of CI, and `SIGNOFF_FLAGS=--record` renews
+and the views: `make signoff-bse` beside `make signoff-engine`, then
+`make signoff-quad` and `make signoff-eco` (release 2.1), each with the
+project's own checks (the top's with the flat timing run, the scan shift
+through all 16 chains and the sum of both levels' drops). From a clean checkout the levels and `bse` took 138 minutes
+(8,307 s, runs 040 to 043, with the ECO's failed first run) and `make
+signoff-eco` 48 minutes (2,864 s, run 044). It is not part of CI, and `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. `make views`, `make engine-views` and `make quad-views`
 write the hand-off views of each level (see `doc/integration.rst`), and
 `make commit-views`, `make engine-commit-views` and `make quad-commit-views`
@@ -223,8 +297,9 @@ copy the abstracts and models to `views/`. `make path-classes` gives the worst
 slack of each path class of `bse` at sign-off's parasitics and `make
 margin-table` that of both levels of `bse_quad` and flat, `make
 congestion-map` draws the global route's demand, and `make picture-levels`
-draws both levels of `bse_quad`. Each stage saves its database in `build/bse/`,
-`build/bse_engine/` or `build/bse_quad/` and reruns only when the content of
+draws both levels of `bse_quad`, and `make eco-picture` the ECO's cells in the
+top's strip. Each stage saves its database in `build/bse/`,
+`build/bse_engine/`, `build/bse_quad/` or `build/eco/` and reruns only when the content of
 its inputs changes.
 
 The project needs the machine's `signoff` command, which is the sign-off of
