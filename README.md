@@ -276,7 +276,9 @@ with its routing and slack checks, the proof of its netlist against the
 patched RTL, its chains, and the proof refuting a miswired copy of the ECO
 script (`make eco-miswire-check`). It took 29 minutes (1,726 s) from a
 clean clone with an empty `HOME` at commit 819cafc, beside a sign-off run,
-and 37 minutes at a9693f6, beside three (CI aims at 30 minutes).
+37 minutes at a9693f6, beside three, and 32 minutes (1,904 s) at d9fa6f2 with
+nothing else running; CI aims at 30 minutes, and with the ECO's stages it
+runs a little over.
 
 `make unit-counts` counts cells and registers by unit in the synthesized
 netlist (`scripts/unit_counts.py`; registers and memories by instance path,
