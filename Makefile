@@ -458,6 +458,21 @@ flat-timing:
 	done
 	python3 scripts/flat_timing_check.py $(FLAT_DIR) --sessions $(FLAT_SESSIONS)
 
+# a released design rebuilt from its own commit: a work tree of that commit under build/release and its
+# own make signoff there, from nothing; the log holds each level's verdict and the time it took
+RELEASE_COMMIT ?= d27e02f
+RELEASE_DIR = build/release/$(RELEASE_COMMIT)
+.PHONY: release-signoff
+release-signoff:
+	rm -rf $(RELEASE_DIR)
+	git worktree prune
+	git worktree add --detach $(RELEASE_DIR) $(RELEASE_COMMIT)
+	@status=0; \
+	cd $(RELEASE_DIR) && /usr/bin/time -f 'release $(RELEASE_COMMIT) make signoff: %e s' $(MAKE) --no-print-directory signoff \
+	    > ../$(RELEASE_COMMIT).log 2>&1 || status=1; \
+	grep -E '^SIGNOFF|rebuilt|make signoff:' ../$(RELEASE_COMMIT).log; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD) $(LIB_DIR)
 
