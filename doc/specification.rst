@@ -372,6 +372,23 @@ waiting for an engine. Four such starts at 32 KiB take 4 x 36,468 = 145,872
 cycles, less than one block time, so the sustained rate is unchanged. A block
 that waits for an earlier block's packet is not counted in the engine time.
 
+A configuration or header-only beat that was offered and refused in one cycle
+is accepted in the next if the order queue then has a free entry for it and
+for any beat already in the input slice or its skid register. The conditions
+are registered (``start_possible_q``, ``config_offered`` and
+``header_only_offered``), because the engines' state is far from the port.
+``expect_header`` is 1 where the next beat is the first of a packet. It takes
+the accepted beat's ``tlast``, except that a configuration taken where a first
+beat was expected keeps it at 1, so ``s_axis_tuser`` on a later beat of a
+packet changes nothing.
+
+An order-queue entry holds 11 bits: header-only, ORG, status-only (set for a
+configuration error and for a header-only packet), the engine (the tag for a
+header-only entry) and the stream ID. A header-only beat pushes its
+entry from the input slice without starting an engine or pacing. The arbiter
+forms the status word of a CFG or header-only entry itself and writes it to
+the FIFO, and the entry leaves when that word has been written.
+
 Clocks and resets
 -----------------
 

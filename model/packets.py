@@ -27,6 +27,10 @@ def block_beats(data, origin, crc, tag):
     return beats
 
 
+def header_only_beat(length, origin, crc, tag):
+    return word(header_word(length, origin, crc, tag), tlast=1)
+
+
 def config_error_word(stream_id):
     return status_word(stream_id=stream_id, flag_config=True)
 
@@ -61,7 +65,7 @@ class PacketModel:
                 return
             self._start(data)
             if tlast:
-                self._finish(flag_len=True)
+                self._header_only()
             return
 
         # data beat of an open block packet, tuser is not looked at here
@@ -95,6 +99,13 @@ class PacketModel:
         self.needed = (self.header['length'] + 7) // 8
         self.state = 'block'
 
+    def _header_only(self):
+        h = self.header
+        self.words.append(status_word(stream_id=h['stream_id'], tag=h['tag'], flag_len=True,
+                                      flag_origin=h['origin'] >= h['length']))
+        self.blocks.append(dict(h, data=None, flag_len=True, header_only=True, words=1))
+        self.state = 'idle'
+
     def _finish(self, flag_len):
         h = self.header
         n = h['length']
@@ -102,7 +113,7 @@ class PacketModel:
         out = code_block(block, h['origin'], h['crc'], h['tag'], h['stream_id'],
                          flag_len=flag_len, flag_origin=h['origin'] >= n)
         self.words += out
-        self.blocks.append(dict(h, data=block, flag_len=flag_len, words=len(out)))
+        self.blocks.append(dict(h, data=block, flag_len=flag_len, header_only=False, words=len(out)))
         self.state = 'idle'
 
 

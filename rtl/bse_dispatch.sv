@@ -29,7 +29,9 @@ module bse_dispatch #(
   input  logic [ENGINES-1:0] engine_idle,
 
   output logic               order_valid,
-  output logic               order_config_error,
+  output logic               order_status_only,
+  output logic               order_header_only,
+  output logic               order_origin_error,
   output logic [1:0]         order_engine,
   output logic [5:0]         order_stream,
   input  logic               order_pop
@@ -89,8 +91,12 @@ module bse_dispatch #(
   logic               start_possible;
   logic               start_possible_q;
   logic               config_offered;
+  logic               header_only_offered;
+  logic               entry_free;
+  logic               header_only_take;
+  logic [1:0]         entry_engine;
 
-  logic [8:0]         order_entry [8];
+  logic [10:0]        order_entry [8];
   logic [2:0]         order_head;
   logic [2:0]         order_tail;
   logic [3:0]         order_count;
@@ -102,14 +108,15 @@ module bse_dispatch #(
   // a block's wait for an engine or for pacing is spent before its header is accepted
   assign start_possible = state == DISPATCH_IDLE && !slice_valid && !skid_valid && pace_count == 16'd0
                           && candidates != '0 && !order_full;
-  assign s_axis_tready  = slice_ready && port_rst_n && (!expect_header || start_possible_q || config_offered);
+  assign s_axis_tready  = slice_ready && port_rst_n
+                          && (!expect_header || start_possible_q || config_offered || header_only_offered);
   assign input_accept  = s_axis_tvalid && s_axis_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
     end else if (input_accept) begin
-      expect_header <= s_axis_tlast || s_axis_tuser;
+      expect_header <= s_axis_tlast || (expect_header && s_axis_tuser);
     end
   end
 
@@ -122,13 +129,18 @@ module bse_dispatch #(
     end
   end
 
-  // a beat that was offered and not taken must be offered again unchanged, so a configuration
-  // seen waiting last cycle can be taken now without waiting for an engine
+  // a beat that was offered and not taken must be offered again unchanged, so a configuration or
+  // header-only beat seen waiting last cycle can be taken now without waiting for an engine, if the
+  // queue has an entry for it and for the beats already in the slice and skid register
+  assign entry_free = {1'b0, order_count} + {4'd0, slice_valid} + {4'd0, skid_valid} < 5'd8;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      config_offered <= 1'b0;
+      config_offered      <= 1'b0;
+      header_only_offered <= 1'b0;
     end else begin
-      config_offered <= s_axis_tvalid && s_axis_tuser && !input_accept;
+      config_offered      <= s_axis_tvalid && s_axis_tuser && !input_accept && entry_free;
+      header_only_offered <= s_axis_tvalid && !s_axis_tuser && s_axis_tlast && !input_accept && entry_free;
     end
   end
 
@@ -181,8 +193,9 @@ module bse_dispatch #(
   end
 
   // packet decode
-  assign header_start = state == DISPATCH_IDLE && slice_valid && !slice_user && !order_full
+  assign header_start = state == DISPATCH_IDLE && slice_valid && !slice_user && !slice_last && !order_full
                         && pace_count == 16'd0 && candidates != '0;
+  assign header_only_take = state == DISPATCH_IDLE && slice_valid && !slice_user && slice_last && !order_full;
   assign config_take  = state == DISPATCH_IDLE && slice_valid && slice_user && !order_full;
   assign config_good  = (slice_data[ENGINES-1:0] & BUILT_ENGINES) != '0;
   assign config_error = config_take && !config_good;
@@ -218,7 +231,7 @@ module bse_dispatch #(
   assign byte_last     = block_end;
   assign byte_flag_len = padding || !beat_last;
 
-  assign slice_take = header_start || config_take || load_beat
+  assign slice_take = header_start || header_only_take || config_take || load_beat
                       || (state == DISPATCH_DISCARD && slice_valid);
 
   always_ff @(posedge clk) begin
@@ -296,14 +309,19 @@ module bse_dispatch #(
   end
 
   // order queue
-  assign order_push = header_start || config_error;
+  assign order_push = header_start || header_only_take || config_error;
   assign order_full = order_count[3];
   assign order_valid = order_count != 4'd0;
-  assign {order_config_error, order_engine, order_stream} = order_entry[order_head];
+  assign {order_header_only, order_origin_error, order_status_only, order_engine, order_stream} = order_entry[order_head];
+
+  // a configuration error and a header-only packet are both answered by one status word without an
+  // engine, so one bit marks both; a header-only entry carries the header's tag in place of an engine
+  assign entry_engine = header_only_take ? slice_data[63:62] : engine_index;
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_entry[order_tail] <= {config_error, engine_index, stream_id};
+      order_entry[order_tail] <= {header_only_take, slice_origin_error, config_error || header_only_take, entry_engine,
+                                  stream_id};
     end
   end
 

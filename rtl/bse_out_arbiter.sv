@@ -5,7 +5,9 @@ module bse_out_arbiter #(
   input  logic                     rst_n,
 
   input  logic                     order_valid,
-  input  logic                     order_config_error,
+  input  logic                     order_status_only,
+  input  logic                     order_header_only,
+  input  logic                     order_origin_error,
   input  logic [1:0]               order_engine,
   input  logic [5:0]               order_stream,
   output logic                     order_pop,
@@ -78,9 +80,10 @@ module bse_out_arbiter #(
   assign accept_word  = state == ARBITER_PASS && !skid_valid && selected_valid;
   assign discard_word = state == ARBITER_DISCARD && selected_valid;
 
-  // configuration error status
-  assign error_load = state == ARBITER_IDLE && order_valid && order_config_error;
-  assign error_word = {1'b1, 1'b0, 1'b1, 4'd0, order_stream, 52'd0};
+  // configuration error and header-only status, formed here without an engine
+  assign error_load = state == ARBITER_IDLE && order_valid && order_status_only;
+  assign error_word = {1'b1, 1'b0, !order_header_only, order_header_only && order_origin_error, order_header_only,
+                       order_header_only ? order_engine : 2'd0, order_stream, 52'd0};
 
   assign buffer_in_valid = accept_word || error_load;
   assign buffer_in_word  = error_load ? error_word : {selected_status, selected_data};
@@ -151,7 +154,7 @@ module bse_out_arbiter #(
       case (state)
         ARBITER_IDLE: begin
           if (order_valid) begin
-            state <= order_config_error ? ARBITER_FINISH : ARBITER_PASS;
+            state <= order_status_only ? ARBITER_FINISH : ARBITER_PASS;
           end
         end
         ARBITER_PASS: begin

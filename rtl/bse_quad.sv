@@ -72,7 +72,9 @@ module bse_quad (
   logic [ENGINES-1:0]       start_sent;
 
   logic                     order_valid;
-  logic                     order_config_error;
+  logic                     order_status_only;
+  logic                     order_header_only;
+  logic                     order_origin_error;
   logic [1:0]               order_engine;
   logic [5:0]               order_stream;
   logic                     order_pop;
@@ -142,10 +144,12 @@ module bse_quad (
     .byte_flag_len      (byte_flag_len),
     .engine_idle        (engine_free),
     .order_valid        (order_valid),
-    .order_config_error (order_config_error),
+    .order_status_only  (order_status_only),
     .order_engine       (order_engine),
     .order_stream       (order_stream),
-    .order_pop          (order_pop)
+    .order_pop          (order_pop),
+    .order_header_only  (order_header_only),
+    .order_origin_error (order_origin_error)
   );
 
   // the engine never reads start_length (the dispatcher counts the bytes), so the slice does not carry it
@@ -242,10 +246,12 @@ module bse_quad (
     .clk                (core_clk),
     .rst_n              (core_logic_rst_n),
     .order_valid        (order_valid),
-    .order_config_error (order_config_error),
+    .order_status_only  (order_status_only),
     .order_engine       (order_engine),
     .order_stream       (order_stream),
     .order_pop          (order_pop),
+    .order_header_only  (order_header_only),
+    .order_origin_error (order_origin_error),
     .engine_valid       (engine_valid),
     .engine_ready       (engine_ready),
     .engine_data        (engine_data),

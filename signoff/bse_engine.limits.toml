@@ -1,5 +1,5 @@
 # Yellowhammer-BSE: the specification's limits for the engine partition bse_engine,
-# hardened once and placed four times in bse_quad.
+# hardened once and placed four times in bse_quad; release 3.0, core_clk at 1.6 GHz.
 kind = "block"
 kit = "asap7"
 cells = 78000                     # twice the engine's 38,854 synthesized cells at release 1.1, a ceiling
@@ -21,20 +21,21 @@ ir_drop_pct = 1.2                 # the engine's share of 3% per rail; bse_quad'
 top_layer = "M7"                  # M8 and M9 belong to the top's power grid
 
 [power]
-macro_mw.fakeram7_2048x39 = 2.5
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeram_256x128 = 1.2
-macro_mw.fakeram_256x64 = 1.2
+# the specification's figures at 1.4 GHz (2.5, 1.5 and 1.2 mW) scaled by 1.6 / 1.4 and rounded up
+macro_mw.fakeram7_2048x39 = 2.9
+macro_mw.fakeregfile_128x64 = 1.8
+macro_mw.fakeram7_256x32 = 1.4
+macro_mw.fakeram_256x128 = 1.4
+macro_mw.fakeram_256x64 = 1.4
 
 [timing]
-max_delay_ns = 0.714
+max_delay_ns = 0.625
 
 # the engine has one clock, core_clk of the top, on its clk pin
 [[timing.clock]]
 name = "*"
 modes = ["func"]
-period_ns = 0.714
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 [[timing.clock]]
 name = "*"
@@ -42,7 +43,3 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
 
-[[goal]]
-figure = "die_area_um2"           # frame frozen with bse_quad's outline: die 129.60 x 312.12 um
-min = 40450
-max = 40452

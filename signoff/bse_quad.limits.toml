@@ -1,4 +1,5 @@
-# Yellowhammer-BSE: the specification's limits for the four-engine top bse_quad.
+# Yellowhammer-BSE: the specification's limits for the four-engine top bse_quad,
+# release 3.0: core_clk at 1.6 GHz, half the data clock of DDR5-6400.
 kind = "block"
 kit = "asap7"
 cells = 15000                     # twice the top's own estimate of 7,500 cells (dispatcher, arbiter, FIFO, slices), a ceiling
@@ -23,12 +24,12 @@ top_layer = "M7"                  # M8 and M9 carry power only
 # counts here with that run's power
 
 [timing]
-max_delay_ns = 0.714              # crossings and asynchronous inputs
+max_delay_ns = 0.625              # crossings and asynchronous inputs, one core_clk period
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.714
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 [[timing.clock]]
 name = "out_clk"
@@ -46,12 +47,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# input stream from the abutting front end
+# input stream from the abutting front end: 40% of the period outside the block, as at 1.4 GHz
 [[timing.port]]
 name = "s_axis_*"
 modes = ["func"]
-input_ns = [0.0, 0.285]
-output_ns = [0.0, 0.285]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
 # output stream to the DMA across a channel
 [[timing.port]]
 name = "m_axis_*"
@@ -88,10 +89,10 @@ figure = "bench_blocks_in_flight" # four engines coding at once in the workload 
 min = 4
 
 [[goal]]
-figure = "bench_turnaround_cycles" # header of block k to header of block k + 4: 0.776 GB/s
+figure = "bench_turnaround_cycles" # header of block k to header of block k + 4: 0.886 GB/s at 1.6 GHz
 max = 236608
 
 [[goal]]
-figure = "die_area_um2"           # outline frozen at the derivative's RTL freeze: die 522.72 x 349.92 um
+figure = "die_area_um2"           # 2.x's frozen outline, kept so that 3.0 takes 2.1's place: die 522.72 x 349.92 um
 min = 182909
 max = 182911

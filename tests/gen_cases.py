@@ -10,11 +10,12 @@ sys.path.insert(0, os.path.join(HERE, '..', 'model'))
 
 from bse_model import split_word, trace_block, word  # noqa: E402
 from front_end import block_crc, bwt, front_end, inverse_bwt, stream, undo_rle1  # noqa: E402
-from packets import PacketModel, block_beats, config_beat, header_word  # noqa: E402
+from packets import PacketModel, block_beats, config_beat, header_only_beat, header_word  # noqa: E402
 from sources import limit_source, random_bytes, text_bytes  # noqa: E402
 
 SENTINEL = 1 << 67
 TLAST = 1 << 64
+TUSER = 1 << 65
 
 # a Fibonacci-like histogram over runa and ranks 1 to 6, the same in every group, so that every group
 # picks table 5 and its lightest leaves reach length 15 without the length limit. The single rank 7
@@ -57,6 +58,9 @@ class Case:
 
     def config(self, enables, stream_id, extra=0, tlast=1):
         self.beats.append(config_beat(enables, stream_id, tlast) | extra)
+
+    def header_only(self, length, origin, crc, tag=None):
+        self.beats.append(header_only_beat(length, origin, crc, self.next_tag(tag)))
 
     def write(self, directory):
         model = PacketModel(self.engines)
@@ -367,6 +371,156 @@ def small():
     return case
 
 
+def header_alone():
+    case = Case('header_alone')
+    case.header_only(1, 1, 0x0BAD0801, tag=2)
+    return case
+
+
+def headers():
+    case = Case('headers')
+
+    # back to back, with the extremes of length and origin
+    for length, origin in ((1, 0), (1, 1), (8, 7), (8, 8), (32768, 32767), (100, 0x7FFF), (2, 5), (9, 3)):
+        case.header_only(length, origin, 0x5EED0000 + length)
+
+    # between blocks
+    case.source(text_bytes(40, 811))
+    case.header_only(40, 2, 0x0BAD0811)
+    case.source(random_bytes(9, 812))
+    case.header_only(3, 0, 0)
+    case.header_only(3, 3, 0xFFFFFFFF)
+    case.source(text_bytes(70, 813))
+
+    # beside configurations: a taken one sets the stream ID, a rejected one does not, and one
+    # without tlast is still a whole packet
+    case.config(0b0011, 5)
+    case.header_only(12, 1, 0x0BAD0814)
+    case.config(0b0000, 9)
+    case.header_only(12, 12, 0x0BAD0815)
+    case.config(0b0100, 63, tlast=0)
+    case.header_only(5, 0, 0x0BAD0816)
+    case.source(text_bytes(25, 814))
+    case.header_only(5, 4, 0x0BAD0817)
+    case.config(0b1111, 0)
+    case.header_only(6, 0, 0x0BAD0818)
+
+    # in the discard after a missing tlast the first header-only beat ends the discard
+    beats = block_beats(text_bytes(16, 815), 0, 0x0BAD0819, 1)
+    case.beats += beats[:-1] + [beats[-1] & ~TLAST]
+    case.header_only(30, 0, 0x0BAD081A)
+    case.header_only(30, 31, 0x0BAD081B)
+
+    # a header beat without tlast is discarded as well, then a configuration beat ends the discard
+    beats = block_beats(random_bytes(8, 816), 0, 0x0BAD081C, 2)
+    case.beats += [beats[0], beats[1] & ~TLAST, word(header_word(20, 0, 0x0BAD081D, 3))]
+    case.config(0b0000, 11)
+    case.header_only(20, 0, 0x0BAD081E)
+    case.source(text_bytes(20, 817))
+    return case
+
+
+def headers_busy():
+    case = Case('headers_busy')
+
+    # four blocks keep every engine busy, five header-only packets fill the order queue behind them
+    for k in range(4):
+        case.source(text_bytes(700, 821 + k))
+    for k in range(5):
+        case.header_only(700, k, 0x0BAD0820 + k)
+
+    # a block that waits for an engine, with header-only packets on both sides
+    case.source(random_bytes(300, 825))
+    case.header_only(300, 300, 0x0BAD0825)
+    case.source(text_bytes(200, 826))
+    case.header_only(1, 0, 0x0BAD0826)
+    return case
+
+
+def headers_reset():
+    case = Case('headers_reset')
+    case.header_only(20, 0, 0x0BAD0831)
+    case.header_only(1, 1, 0x0BAD0832)
+    case.source(text_bytes(120, 831))
+    case.header_only(57, 3, 0x0BAD0833)
+    case.source(random_bytes(57, 832))
+    case.config(0b0101, 44)
+    case.header_only(90, 90, 0x0BAD0834)
+    case.source(text_bytes(90, 833))
+    case.config(0b1111, 0)
+    case.header_only(30, 0, 0x0BAD0835)
+    case.source(text_bytes(30, 834))
+    return case
+
+
+def tuser_discard():
+    case = Case('tuser_discard')
+
+    # block A of 8 bytes without tlast, so the configuration beats after it are discarded
+    beats = block_beats(text_bytes(40, 841)[:8], 0, 0x0BAD0841, 0)
+    case.beats += [beats[0], beats[1] & ~TLAST]
+    case.config(0b0001, 12, tlast=0)
+    case.beats.append(word(0x1111))
+    case.config(0b0000, 13)
+    case.source(text_bytes(30, 842), tag=1)
+    case.config(0b0011, 7)
+    case.source(random_bytes(20, 843), tag=2)
+    case.header_only(4, 0, 0x0BAD0842, tag=3)
+    return case
+
+
+def tuser_data():
+    case = Case('tuser_data')
+
+    # tuser on the second data beat, on the first, and on the last with tlast
+    for k, position in enumerate((2, 1, -1)):
+        start = len(case.beats)
+        case.source(text_bytes(40, 851 + k))
+        case.beats[position if position < 0 else start + position] |= TUSER
+    case.header_only(16, 0, 0x0BAD0851)
+    return case
+
+
+def queue_full():
+    case = Case('queue_full')
+
+    # with the output held, 23 rejected configurations and a header-only packet fill the output FIFO
+    # and the order queue
+    for k in range(23):
+        case.config(0b0000, k, extra=0xF0 if k % 2 else 0)
+    case.header_only(4, 0, 0x0BAD0861)
+
+    # offered while the queue is full
+    case.config(0b0110, 21)
+    case.config(0b0000, 22)
+    case.header_only(9, 9, 0x0BAD0862)
+    case.source(text_bytes(30, 861))
+    case.header_only(9, 0, 0x0BAD0863)
+    case.config(0b1111, 0)
+    case.header_only(1, 0, 0x0BAD0864)
+    return case
+
+
+def queue_edge():
+    case = Case('queue_edge')
+
+    # 23 one-word packets and a configuration, then a block header as the 24th packet
+    for k in range(23):
+        if k % 4 == 3:
+            case.config(0b0000, 0)
+        else:
+            case.header_only(k + 1, k % 3, 0x0BAD0870 + k)
+    case.config(0b1011, 17)
+    case.source(text_bytes(20, 871))
+
+    # offered while the queue is full
+    case.header_only(2, 2, 0x0BAD0871)
+    case.config(0b1111, 0)
+    case.header_only(2, 1, 0x0BAD0872)
+    case.source(random_bytes(15, 872))
+    return case
+
+
 CASES = {
     'edges': edges,
     'order': order,
@@ -379,24 +533,40 @@ CASES = {
     'small': small,
 }
 
+# release 2.1: header-only packets, tuser inside packets and the full order queue
+ECO_CASES = {
+    'header_alone': header_alone,
+    'headers': headers,
+    'headers_busy': headers_busy,
+    'headers_reset': headers_reset,
+    'tuser_discard': tuser_discard,
+    'tuser_data': tuser_data,
+    'queue_full': queue_full,
+    'queue_edge': queue_edge,
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description='write the vector files')
-    parser.add_argument('names', nargs='*', default=list(CASES))
+    parser.add_argument('names', nargs='*')
+    parser.add_argument('--eco', action='store_true', help='the cases of release 2.1 in place of the released ones')
     parser.add_argument('--out', default=os.path.join(HERE, 'cases'))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    known = dict(CASES, **ECO_CASES)
+    names = args.names or list(ECO_CASES if args.eco else CASES)
 
-    print('%-12s %7s %7s %7s %7s %9s' % ('case', 'beats', 'words', 'blocks', 'cfgerr', 'bytes'))
-    for name in args.names:
-        case = CASES[name]()
+    print('%-14s %7s %7s %7s %7s %7s %9s' % ('case', 'beats', 'words', 'blocks', 'headers', 'cfgerr', 'bytes'))
+    for name in names:
+        case = known[name]()
         case.write(args.out)
-        blocks = [b for b in case.blocks if b is not None]
-        errors = len(case.blocks) - len(blocks)
+        blocks = [b for b in case.blocks if b is not None and not b['header_only']]
+        headers = sum(1 for b in case.blocks if b is not None and b['header_only'])
+        errors = len(case.blocks) - len(blocks) - headers
         total = sum(b['length'] for b in blocks)
         statuses = sum(1 for w in case.words if split_word(w)[0])
         assert statuses == len(case.blocks)
-        print('%-12s %7d %7d %7d %7d %9d' % (name, len(case.beats), len(case.words), len(blocks), errors, total))
+        print('%-14s %7d %7d %7d %7d %7d %9d' % (name, len(case.beats), len(case.words), len(blocks), headers, errors, total))
 
 
 if __name__ == '__main__':
