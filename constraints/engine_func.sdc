@@ -1,4 +1,4 @@
-set core_period 714
+set core_period 625
 # the top side of each engine pin is a slice register within about 30 um; its share of the period
 # (clock-to-output or setup, its logic and the wire) differs by direction, because the engine's input
 # paths run deep into its control logic and its outputs leave straight from registers

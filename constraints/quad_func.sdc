@@ -1,6 +1,6 @@
-set core_period 714
+set core_period 625
 set out_period 1000
-set crossing_bound 714
+set crossing_bound 625
 
 # clocks
 # the engines' clk pins are on core_clk, and their own trees are in their timing models
@@ -28,9 +28,9 @@ set core_outside [at_mean_arrival core_clk]
 set out_outside [at_mean_arrival out_clk]
 
 # input stream
-set_input_delay {*}$core_outside -max 285 [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser}]
+set_input_delay {*}$core_outside -max 250 [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser}]
 set_input_delay {*}$core_outside -min 0 [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser}]
-set_output_delay {*}$core_outside -max 285 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -max 250 [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
 # output stream

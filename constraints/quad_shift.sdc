@@ -1,6 +1,6 @@
 set tester_period 10000
 set port_budget 3000
-set crossing_bound 714
+set crossing_bound 625
 
 # clocks
 # both clocks come from the tester in phase during shift, so paths between them are timed as synchronous

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.714,
-      "target_ns": 0.714
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {
@@ -50,17 +50,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=edges",
+      "+test=edges +then=headers_busy",
       "+test=order",
-      "+test=config",
-      "+test=config_four",
-      "+test=errors",
+      "+test=config +then=headers",
+      "+test=config_four +then=queue_full,queue_edge",
+      "+test=errors +then=header_alone,tuser_discard,tuser_data",
       "+test=burst +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_out +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=reset_offsets +seed=5",
-      "+test=random_start +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=reset_core +seed=2 +then=headers_reset",
+      "+test=reset_out +seed=3 +then=headers_reset",
+      "+test=reset_both +seed=4 +then=headers_reset",
+      "+test=reset_offsets +seed=5 +then=headers_reset",
+      "+test=random_start +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +then=header_alone"
     ],
     "defines": [
       "BSE_ENGINES=4"
