@@ -2,7 +2,7 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 0.714;
+  localparam real CORE_PERIOD = 0.625;
   localparam real OUT_PERIOD = 1.0;
   localparam real RESET_LENGTH = 4.0;
   localparam int  CHECK_CYCLES = 400;
@@ -27,7 +27,7 @@ module reset_x_tb;
   int          errors = 0;
   int          words = 0;
 
-  bse dut (
+  bse_quad dut (
     .core_clk(core_clk), .core_rst_n(core_rst_n), .out_clk(out_clk), .out_rst_n(out_rst_n),
     .s_axis_tvalid(s_axis_tvalid), .s_axis_tready(s_axis_tready), .s_axis_tdata(s_axis_tdata),
     .s_axis_tlast(s_axis_tlast), .s_axis_tuser(s_axis_tuser),

@@ -1,100 +1,0 @@
-{
-  "top": "bse",
-  "files": [
-    "rtl/bse_sync.sv",
-    "rtl/bse_reset_sync.sv",
-    "rtl/bse_clock_gate.sv",
-    "rtl/bse_sram_2048x39.sv",
-    "rtl/bse_sram_128x64.sv",
-    "rtl/bse_sram_256x32.sv",
-    "rtl/bse_sram_256x128.sv",
-    "rtl/bse_sram_256x64.sv",
-    "rtl/bse_mtf.sv",
-    "rtl/bse_zero_run.sv",
-    "rtl/bse_symbol_buffer.sv",
-    "rtl/bse_counter.sv",
-    "rtl/bse_selector.sv",
-    "rtl/bse_code_builder.sv",
-    "rtl/bse_emitter.sv",
-    "rtl/bse_engine_control.sv",
-    "rtl/bse_engine.sv",
-    "rtl/bse_dispatch.sv",
-    "rtl/bse_out_arbiter.sv",
-    "rtl/bse_async_fifo.sv",
-    "rtl/bse.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.714,
-      "target_ns": 0.714
-    },
-    {
-      "port": "out_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "out_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "bse_tb",
-    "files": [
-      "tb/bse_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=edges",
-      "+test=order",
-      "+test=config",
-      "+test=config_two",
-      "+test=errors",
-      "+test=backpressure +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_out +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=reset_offsets +seed=5",
-      "+test=random_start +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/bse_model.py",
-  "macros": [
-    "fakeram7_2048x39",
-    "fakeregfile_128x64",
-    "fakeram7_256x32",
-    "fakeram_256x128",
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_block_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,93 +1,0 @@
-# Yellowhammer-BSE: the specification's limits for the flat block bse.
-kind = "block"
-kit = "asap7"
-cells = 176000                    # twice the planned 88,000, a ceiling on synthesized cells
-
-[[corner]]
-name = "SS"
-role = "slow"
-[[corner]]
-name = "TT"
-role = "typical"
-[[corner]]
-name = "FF"
-role = "fast"
-
-[limits]
-ir_drop_pct = 3.0
-
-[routing]
-top_layer = "M7"                  # M8 and M9 carry power only
-
-[power]
-macro_mw.fakeram7_2048x39 = 2.5
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeram7_256x32 = 1.2
-macro_mw.fakeram_256x128 = 1.2
-macro_mw.fakeram_256x64 = 1.2
-
-[timing]
-max_delay_ns = 0.714              # crossings and asynchronous inputs
-
-[[timing.clock]]
-name = "core_clk"
-modes = ["func"]
-period_ns = 0.714
-uncertainty_ns = [0.008, 0.020]
-[[timing.clock]]
-name = "out_clk"
-modes = ["func"]
-period_ns = 1.0
-uncertainty_ns = [0.008, 0.030]
-[[timing.clock]]
-name = "core_clk"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.020]
-[[timing.clock]]
-name = "out_clk"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.030]
-
-# input stream from the abutting front end
-[[timing.port]]
-name = "s_axis_*"
-modes = ["func"]
-input_ns = [0.0, 0.285]
-output_ns = [0.0, 0.285]
-# output stream to the DMA across a channel
-[[timing.port]]
-name = "m_axis_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-# scan ports are idle in functional mode
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-# tester at 100 MHz
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-[[timing.port]]
-name = "s_axis_*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-[[goal]]
-figure = "bench_block_cycles"     # 6 x 32,768 + 40,000 for a 32 KiB block
-max = 236608
-
-[[goal]]
-figure = "die_area_um2"           # outline frozen at RTL freeze: die 345.60 x 231.93 um
-min = 80154
-max = 80156

@@ -1,94 +1,0 @@
-include = "signoff/bse.limits.toml"
-design = "design.json"
-
-[files]
-synth = "build/bse/synth.v"
-def = "build/bse/final.def"
-gds = "build/bse/final.gds"
-
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["sim/macros/fakeram7_2048x39.v"]
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.v"]
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/macros/fakeram7_256x32.v"]
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/macros/fakeram_256x128.v"]
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.v"]
-
-[platform]
-lef = [
-  "build/lib/lef/asap7_tech_1x_201209.lef",
-  "build/lib/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-  "build/lib/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-  "build/lib/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-]
-
-[[corner]]
-name = "SS"
-lib = ["build/lib/SS/*.lib"]
-[[corner]]
-name = "TT"
-lib = ["build/lib/TT/*.lib"]
-[[corner]]
-name = "FF"
-lib = ["build/lib/FF/*.lib"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in after synthesis"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where the last chain passes from core_clk to out_clk flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.write_gray*", "u_fifo.write_request*", "u_fifo.delivered_gray*", "u_fifo.read_pending*", "u_fifo.read_ack*"]
-reason = "Gray-coded FIFO pointers and the clear handshake flags, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fifo.storage*"]
-reason = "FIFO words, read on out_clk only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "out_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs, released through the reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "out_rst_n"]
-modes = ["shift"]
-reason = "asynchronous reset inputs, held inactive by the tester while the chains shift"
-
-[[rebuilt]]
-committed = "views/bse.lef"
-built = "build/bse/views/bse.lef"
-[[rebuilt]]
-committed = "views/bse_SS.lib"
-built = "build/bse/views/bse_SS.lib"
-[[rebuilt]]
-committed = "views/bse_TT.lib"
-built = "build/bse/views/bse_TT.lib"
-[[rebuilt]]
-committed = "views/bse_FF.lib"
-built = "build/bse/views/bse_FF.lib"
