@@ -1,12 +1,12 @@
 set core_period 625
-# the top side of each engine pin is a slice register within about 30 um; its share of the period
-# (clock-to-output or setup, its logic and the wire) differs by direction, because the engine's input
-# paths run deep into its control logic and its outputs leave straight from registers
+# the top side of each engine pin is a slice register or the reset register within about 30 um; the
+# shares follow the slack that each side showed at 625 ps in the first placement of both levels
 set input_budget [expr {0.25 * $core_period}]
-set output_budget [expr {0.35 * $core_period}]
-# the top's reset register stands at the rst_n pin with no logic after it, and the engine's reset
-# reaches every register, so that pin gets the least outside time
-set reset_budget [expr {0.15 * $core_period}]
+# the top's out slices take the output word through a wire of up to 30 um and a select mux, so the
+# outputs leave the engine straight from registers and give the top side the larger share
+set output_budget [expr {0.45 * $core_period}]
+# rst_n loads only the engine's own reset register next to the pin, which drives the reset tree
+set reset_budget [expr {0.40 * $core_period}]
 
 # clock
 create_clock -name core_clk -period $core_period [get_ports clk]

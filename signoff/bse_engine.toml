@@ -62,12 +62,12 @@ reason = "the dispatcher counts a block's bytes and marks the last, so the engin
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_pct = [0.0, 15.0]
+input_pct = [0.0, 40.0]
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_pct = [0.0, 25.0]
-output_pct = [0.0, 35.0]
+output_pct = [0.0, 45.0]
 # tester at 100 MHz
 [[timing.port]]
 name = "*"
