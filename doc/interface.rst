@@ -213,6 +213,27 @@ symbol-buffer banks                   each engine's phases use the banks exclusi
 output FIFO                           16 words, written in ``core_clk`` and read in ``out_clk``
 ====================================  ==============================================================
 
+Input stream timing
+-------------------
+
+``s_axis_tready`` is driven from a register, gated only by the core reset, so
+it changes at ``core_clk`` edges and falls at once when ``core_rst_n`` is
+asserted. Accepted beats enter an input buffer of three beats.
+``s_axis_tready`` is 0 in a cycle when two of the beats held before the edge
+that starts it are still held after that edge. A beat accepted at that edge
+takes the third place. Release 3.0 differs from release 2.1 at the ports only
+in timing.
+
+==============================================  ==================================================
+Item                                            Release 3.0 against release 2.1
+==============================================  ==================================================
+input buffer                                    three beats, where 2.1 held two
+acceptance of a packet's first beat to the      one ``core_clk`` cycle more
+packet's first output word
+first ``s_axis_tready`` after the release of     one ``core_clk`` cycle later
+``core_rst_n``
+==============================================  ==================================================
+
 Resets
 ------
 

@@ -650,9 +650,11 @@ top, and the clock gates stay inside each engine.
 
 The engine's ``rst_n`` comes from the top's synchronized logic reset through
 one register per engine, placed at that engine's pins, and is timed as a
-synchronous input. An engine therefore leaves reset one cycle after the top.
-The registered ``idle`` resets low, so no start reaches an engine that is
-still in reset.
+synchronous input. Inside the engine it loads a second register, which resets
+every unit (Speed grade at 1.6 GHz), so an engine enters and leaves reset two
+cycles after the top. The registered ``idle`` resets low, and the engine holds
+its ``idle`` low while its units are in reset, so no start reaches an engine
+that is still in reset.
 
 Scan
 ~~~~
@@ -782,3 +784,145 @@ pins, pin order, outline, placement and the clock tree are kept, and the four
 replaced gates and the 17 new registers on the clock tree are its exceptions.
 The other new gates change no kept item. Goals bound the cells added and
 removed and the nets rerouted at the ECO's own count.
+
+Speed grade at 1.6 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 runs ``core_clk`` at 1.6 GHz (625 ps) with the function of
+release 2.1. With 20 ps of setup uncertainty and 5% derate at SS, a path
+inside one cycle needs 89 ps more than it had at 714 ps, and the stream
+inputs keep 375 ps inside the block where they had 429 ps. The changes below
+are made in the RTL, each at the cause of a class that had less than about
+110 ps in 2.1's margin table. They add registers on the input side, at the
+order queue's head, in the output slices and at each engine's reset. Where
+they add a cycle of latency, it falls inside the pacing of each block, so the
+throughput is that of 2.1.
+
+==============================  ===================  ==============================================
+Change                          Latency added        Where
+==============================  ===================  ==============================================
+input buffer                    1 cycle              from the acceptance of a beat to the
+                                                     dispatcher's slice, so to a block's start, its
+                                                     bytes and its order entry
+room and full flags             none                 a configuration or header-only beat may wait
+                                                     one cycle longer at a full queue
+order queue head register       none
+output slice select copies      none
+pacing flag                     none
+engine reset register           1 cycle              each engine enters and leaves reset one cycle
+                                                     later
+==============================  ===================  ==============================================
+
+The locked testbench's workload run at 625 ps gives these figures, against
+the limits of release 3.0.
+
+=====================  ===========  ===========  ===========
+Figure                 2.1 RTL      3.0 RTL      Limit
+=====================  ===========  ===========  ===========
+block cycles           225,073      225,073      236,608
+blocks in flight       5            5            at least 4
+turnaround cycles      225,068      225,069      236,608
+=====================  ===========  ===========  ===========
+
+Input buffer
+^^^^^^^^^^^^
+
+In 2.1 the header's length and origin check were decoded between the
+``s_axis`` pins and the slice's registers, in about ten gates, and the stream
+inputs had +19.4 ps at 714 ps. A register stage at the pins now takes the
+beat first. The stream enters a buffer of three places: the pin register
+(``pin_beat``), then the slice and the skid register of 2.1. Beats stay in
+the order slice, skid, pin. The pin register's beat moves to the slice when
+the slice is free and the skid is empty, to the skid when the slice is held,
+and waits while the skid is full. The length, the pacing count and the origin
+check are decoded from the pin register, and the skid keeps its own copy of
+the decode, so the decode has a whole cycle after a register and the port
+drives the pin register alone.
+
+``s_axis_tready`` is one register, ANDed with the asynchronously asserting
+port enable as before, because the output has little of the cycle left after
+its budget outside. It is set for the next cycle only when at most one place
+stays full after the edge, counting the moves inside the buffer but not a
+beat accepted in that cycle. A beat accepted in the last cycle before ready
+falls therefore finds the third place, and no place is loaded while full.
+The pin and skid data are written whenever their place is free, so no
+handshake term drives their enables.
+
+The first beat of a packet is admitted with all three places counted. A
+block header is accepted only when the dispatcher is idle, every place is
+empty, pacing is done, an enabled engine is idle and the queue is not full,
+so the header never waits in the slice, and no beat ahead of it can take the
+last queue entry or disable the only idle engine. The buffer adds one cycle
+between the acceptance of a beat and the slice. A block starts three cycles
+after its header is accepted, where it started after two, and each packet
+leaves one cycle later.
+
+Room and full flags
+^^^^^^^^^^^^^^^^^^^
+
+A configuration or header-only beat that waits at the port is accepted once
+the queue has an entry for it and for every beat ahead of it. In 2.1 that
+sum was formed from ``order_count`` and the slice and skid in the cycle before
+the acceptance, and with ``order_full`` it reached the admission registers and
+the slice's take (+53.5 ps at 714 ps). The room flag ``room_q`` is now a
+register, computed from registers a cycle ahead:
+
+    ``order_count`` + ``pin_valid`` + ``slice_valid`` + ``skid_valid`` + ``s_axis_tready`` < 8
+
+The flag is two cycles old when the waiting beat is taken, so it counts the
+beat that may be accepted in its own cycle as well as every beat in the
+buffer, and it sees pops a cycle late. It never admits a first beat into a
+full queue, and at the queue's edge it gives up at most one cycle of
+acceptance. Without its ``s_axis_tready`` term the locked queue_full run
+accepts input beat 25 while 24 packets wait, the fault of 2.0.
+
+The full flag ``full_q`` is bit 3 of the next ``order_count``, registered, and
+is exact in every cycle. It replaces ``order_full`` in the block start, the
+header-only and configuration takes and the start test, so no sum or compare
+of the count lies in the slice's take or in the start slices' load.
+
+Order queue head register
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The arbiter's choice and the status word read the head entry from a register
+(``head_entry``) in place of the eight-way read of the queue, which had +70.2
+ps at 714 ps. The register is loaded from the pushed entry when the queue is
+empty, or holds one entry that pops in the same cycle, and from the next slot
+on any other pop. ``order_valid`` is its own valid bit, and ``order_count``
+still counts the head entry, so the queue holds eight. Every entry is still
+written into the queue's array, and the head register equals the array's
+head entry whenever ``order_valid`` is 1. The head register is loaded at the
+edge at which ``order_count`` changed in 2.1, so no latency is added.
+
+Output slice select copies
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The worst flop-to-flop path of 2.0's top (+75.2 ps at 714 ps) ran from an out
+slice's ``skid_valid`` through the fan-out tree that steers its 65 data bits.
+``bse_slice`` now has a parameter ``GROUP``, and each group of that many bits
+takes its select and load enables from its own copy of ``skid_valid``. The
+out slices use groups of 17 bits, four copies of which the first is
+``skid_valid`` itself. The start and byte slices keep one. The copies follow
+``skid_valid`` at every edge, so no latency is added.
+
+Pacing flag
+^^^^^^^^^^^
+
+The block start and the start test read a register ``pace_done``, set in
+the cycle in which ``pace_count`` reaches zero, in place of a 16-bit compare.
+The count loaded at a block start (*n* - 1 + 3,700) is decoded with the
+header in the input buffer, so no adder lies between the slice and
+``pace_count``. The start spacing is unchanged.
+
+Engine reset register
+^^^^^^^^^^^^^^^^^^^^^
+
+In 2.1 the top's reset register drove the engine's whole reset tree through
+its ``rst_n`` pin (+88.8 ps at the top at 714 ps). Inside ``bse_engine`` the pin
+now loads one register, which resets every unit, so the pin loads one flop.
+``idle`` is the sequencer's idle ANDed with that register, so it is low while
+the units are in reset, and the top's registered ``idle``, gated by the top's
+reset register, stays low from the top's reset until the engine has been
+reset and reached its idle state, also for a reset of one cycle. The engine's
+ports are unchanged. An engine enters and leaves reset one cycle later than
+in 2.1, and after a core reset ``s_axis_tready`` first rises one cycle later.

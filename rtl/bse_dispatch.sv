@@ -46,26 +46,44 @@ module bse_dispatch #(
     DISPATCH_DISCARD
   } dispatch_state_t;
 
-  logic               slice_ready;
+  logic               pin_valid;
+  logic [65:0]        pin_beat;
   logic               slice_valid;
   logic [65:0]        slice_beat;
   logic [15:0]        slice_length;
+  logic [15:0]        slice_pace;
   logic               slice_origin_error;
   logic               skid_valid;
   logic [65:0]        skid_beat;
-  logic [65:0]        slice_source;
+  logic [15:0]        skid_length;
+  logic [15:0]        skid_pace;
+  logic               skid_origin_error;
+  logic [15:0]        pin_length;
+  logic [15:0]        pin_pace;
+  logic               pin_origin_error;
+  logic               buffer_room;
+  logic               ready_q;
   logic               input_accept;
+  logic               pin_load;
+  logic               pin_leave;
+  logic               pin_next;
+  logic               slice_free;
+  logic               slice_load;
+  logic               slice_next;
+  logic               skid_load;
+  logic               skid_leave;
+  logic               skid_next;
   logic               slice_take;
   logic               slice_user;
   logic               slice_last;
   logic [63:0]        slice_data;
-  logic [14:0]        header_length_minus_one;
   logic [14:0]        header_origin;
 
   dispatch_state_t    state;
   logic [ENGINES-1:0] enables;
   logic [5:0]         stream_id;
   logic [15:0]        pace_count;
+  logic               pace_done;
 
   logic [ENGINES-1:0] candidates;
   logic [ENGINES-1:0] candidate_lowest;
@@ -88,11 +106,11 @@ module bse_dispatch #(
   logic               block_end;
   logic               load_beat;
   logic               expect_header;
+  logic               expect_header_next;
   logic               start_possible;
-  logic               start_possible_q;
-  logic               config_offered;
-  logic               header_only_offered;
-  logic               entry_free;
+  logic               entry_offered;
+  logic               room_q;
+  logic               full_q;
   logic               header_only_take;
   logic [1:0]         entry_engine;
 
@@ -100,84 +118,112 @@ module bse_dispatch #(
   logic [2:0]         order_head;
   logic [2:0]         order_tail;
   logic [3:0]         order_count;
-  logic               order_full;
+  logic [3:0]         order_count_next;
   logic               order_push;
+  logic [10:0]        entry_word;
+  logic               head_from_push;
+  logic               head_valid;
+  logic [10:0]        head_entry;
 
-  // input register slice
-  // the first beat of a packet is taken only when a block could start from it at once, so that
-  // a block's wait for an engine or for pacing is spent before its header is accepted
-  assign start_possible = state == DISPATCH_IDLE && !slice_valid && !skid_valid && pace_count == 16'd0
-                          && candidates != '0 && !order_full;
-  assign s_axis_tready  = slice_ready && port_rst_n
-                          && (!expect_header || start_possible_q || config_offered || header_only_offered);
-  assign input_accept  = s_axis_tvalid && s_axis_tready;
+  // input buffer
+  // the first beat of a packet is taken only when a block could start from it at once, so that a
+  // block's wait for an engine or for pacing is spent before its header is accepted; every place of
+  // the buffer must be empty, because a beat ahead of the header could take the last queue entry or
+  // disable the only idle engine
+  assign start_possible = state == DISPATCH_IDLE && !pin_valid && !slice_valid && !skid_valid && pace_done
+                          && candidates != '0 && !full_q;
+  assign s_axis_tready  = ready_q && port_rst_n;
+  assign input_accept   = s_axis_tvalid && s_axis_tready;
+
+  assign expect_header_next = input_accept ? s_axis_tlast || (expect_header && s_axis_tuser) : expect_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
-    end else if (input_accept) begin
-      expect_header <= s_axis_tlast || (expect_header && s_axis_tuser);
-    end
-  end
-
-  // registered, because the engines' state is far from the port and the output budget is 285 ps
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_possible_q <= 1'b0;
     end else begin
-      start_possible_q <= start_possible && !(input_accept && expect_header);
+      expect_header <= expect_header_next;
     end
   end
 
   // a beat that was offered and not taken must be offered again unchanged, so a configuration or
-  // header-only beat seen waiting last cycle can be taken now without waiting for an engine, if the
-  // queue has an entry for it and for the beats already in the slice and skid register
-  assign entry_free = {1'b0, order_count} + {4'd0, slice_valid} + {4'd0, skid_valid} < 5'd8;
+  // header-only beat seen waiting can be taken next cycle without waiting for an engine, if the queue
+  // has an entry for it and for every beat ahead of it
+  // the room flag is two cycles old when such a beat is taken, so it also counts a beat that may be
+  // accepted in its own cycle; pops reach it a cycle late
+  assign entry_offered = s_axis_tvalid && !input_accept && (s_axis_tuser || s_axis_tlast) && room_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      config_offered      <= 1'b0;
-      header_only_offered <= 1'b0;
+      room_q <= 1'b0;
     end else begin
-      config_offered      <= s_axis_tvalid && s_axis_tuser && !input_accept && entry_free;
-      header_only_offered <= s_axis_tvalid && !s_axis_tuser && s_axis_tlast && !input_accept && entry_free;
+      room_q <= {1'b0, order_count} + 5'(pin_valid) + 5'(slice_valid) + 5'(skid_valid)
+                + 5'(s_axis_tready) < 5'd8;
     end
   end
 
+  // places in beat order: slice, skid, pin
+  // the pin register moves on only while the skid is empty, so the skid is written only when empty
+  assign slice_free = slice_take || !slice_valid;
+  assign pin_load   = input_accept;
+  assign pin_leave  = pin_valid && !skid_valid;
+  assign skid_load  = pin_leave && !slice_free;
+  assign skid_leave = skid_valid && slice_free;
+  assign slice_load = slice_free && (skid_valid || pin_valid);
+
+  assign pin_next   = pin_load || (pin_valid && !pin_leave);
+  assign skid_next  = skid_load || (skid_valid && !skid_leave);
+  assign slice_next = slice_load || (slice_valid && !slice_take);
+
+  // ready is one register, because the port has little of the cycle left for it; it rises only where
+  // at most one place stays full after the edge, not counting a beat accepted in the cycle, so a beat
+  // accepted in the last cycle before ready falls still finds the third place
+  assign buffer_room = 2'(pin_valid && !pin_leave) + 2'(slice_next) + 2'(skid_next) < 2'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pin_valid   <= 1'b0;
       slice_valid <= 1'b0;
       skid_valid  <= 1'b0;
-      slice_ready <= 1'b0;
-    end else if (slice_take || !slice_valid) begin
-      slice_valid <= skid_valid || input_accept;
-      skid_valid  <= 1'b0;
-      slice_ready <= 1'b1;
-    end else if (input_accept) begin
-      skid_valid  <= 1'b1;
-      slice_ready <= 1'b0;
+      ready_q     <= 1'b0;
+    end else begin
+      pin_valid   <= pin_next;
+      slice_valid <= slice_next;
+      skid_valid  <= skid_next;
+      ready_q     <= buffer_room
+                     && (!expect_header_next || (start_possible && !input_accept) || entry_offered);
     end
   end
 
-  // the header's length and origin check are decoded on the way in, so the engine start is registered
-  assign slice_source = skid_valid ? skid_beat : {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+  // the header is decoded from the pin register, and the skid keeps its own copy of the decode, so
+  // no decode follows the port and none follows the choice between pin and skid
+  assign pin_length       = {1'b0, pin_beat[61:47]} + 16'd1;
+  assign pin_pace         = {1'b0, pin_beat[61:47]} + PACE_OVERHEAD;
+  assign pin_origin_error = pin_beat[46:32] > pin_beat[61:47];
 
+  // the pin data is written whenever the pin is empty or moves on, which ready implies, and the skid
+  // data whenever the skid is empty, so no handshake term drives their enables
   always_ff @(posedge clk) begin
-    if (slice_take || !slice_valid) begin
-      slice_beat         <= slice_source;
-      slice_length       <= {1'b0, slice_source[61:47]} + 16'd1;
-      slice_origin_error <= slice_source[46:32] > slice_source[61:47];
+    if (!pin_valid || !skid_valid) begin
+      pin_beat <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
     end
-    if (slice_ready) begin
-      skid_beat <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+    if (!skid_valid) begin
+      skid_beat         <= pin_beat;
+      skid_length       <= pin_length;
+      skid_pace         <= pin_pace;
+      skid_origin_error <= pin_origin_error;
+    end
+    if (slice_load) begin
+      slice_beat         <= skid_valid ? skid_beat : pin_beat;
+      slice_length       <= skid_valid ? skid_length : pin_length;
+      slice_pace         <= skid_valid ? skid_pace : pin_pace;
+      slice_origin_error <= skid_valid ? skid_origin_error : pin_origin_error;
     end
   end
 
-  assign slice_user              = slice_beat[65];
-  assign slice_last              = slice_beat[64];
-  assign slice_data              = slice_beat[63:0];
-  assign header_length_minus_one = slice_data[61:47];
-  assign header_origin           = slice_data[46:32];
+  assign slice_user    = slice_beat[65];
+  assign slice_last    = slice_beat[64];
+  assign slice_data    = slice_beat[63:0];
+  assign header_origin = slice_data[46:32];
 
   // engine choice, lowest idle enabled engine
   assign candidates       = enables & engine_idle & start_ready;
@@ -193,10 +239,10 @@ module bse_dispatch #(
   end
 
   // packet decode
-  assign header_start = state == DISPATCH_IDLE && slice_valid && !slice_user && !slice_last && !order_full
-                        && pace_count == 16'd0 && candidates != '0;
-  assign header_only_take = state == DISPATCH_IDLE && slice_valid && !slice_user && slice_last && !order_full;
-  assign config_take  = state == DISPATCH_IDLE && slice_valid && slice_user && !order_full;
+  assign header_start = state == DISPATCH_IDLE && slice_valid && !slice_user && !slice_last && !full_q
+                        && pace_done && candidates != '0;
+  assign header_only_take = state == DISPATCH_IDLE && slice_valid && !slice_user && slice_last && !full_q;
+  assign config_take  = state == DISPATCH_IDLE && slice_valid && slice_user && !full_q;
   assign config_good  = (slice_data[ENGINES-1:0] & BUILT_ENGINES) != '0;
   assign config_error = config_take && !config_good;
 
@@ -240,13 +286,16 @@ module bse_dispatch #(
       enables    <= BUILT_ENGINES;
       stream_id  <= 6'd0;
       pace_count <= 16'd0;
+      pace_done  <= 1'b1;
       beat_valid <= 1'b0;
       padding    <= 1'b0;
     end else begin
       if (header_start) begin
-        pace_count <= {1'b0, header_length_minus_one} + PACE_OVERHEAD;
-      end else if (pace_count != 16'd0) begin
+        pace_count <= slice_pace;
+        pace_done  <= 1'b0;
+      end else if (!pace_done) begin
         pace_count <= pace_count - 16'd1;
+        pace_done  <= pace_count == 16'd1;
       end
 
       if (config_take && config_good) begin
@@ -309,19 +358,30 @@ module bse_dispatch #(
   end
 
   // order queue
-  assign order_push = header_start || header_only_take || config_error;
-  assign order_full = order_count[3];
-  assign order_valid = order_count != 4'd0;
-  assign {order_header_only, order_origin_error, order_status_only, order_engine, order_stream} = order_entry[order_head];
+  // the head entry has a register of its own, so the arbiter and the status word start from flops;
+  // it takes the pushed entry when the queue is empty or its one entry leaves in the same cycle
+  // head_valid and full_q are the next count decoded a cycle ahead, exact on every cycle
+  assign order_push       = header_start || header_only_take || config_error;
+  assign order_count_next = order_count + 4'(order_push) - 4'(order_pop);
+  assign head_from_push   = order_push && (order_count == 4'd0 || (order_count == 4'd1 && order_pop));
+
+  assign order_valid = head_valid;
+  assign {order_header_only, order_origin_error, order_status_only, order_engine, order_stream} = head_entry;
 
   // a configuration error and a header-only packet are both answered by one status word without an
   // engine, so one bit marks both; a header-only entry carries the header's tag in place of an engine
   assign entry_engine = header_only_take ? slice_data[63:62] : engine_index;
+  assign entry_word   = {header_only_take, slice_origin_error, config_error || header_only_take, entry_engine,
+                         stream_id};
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_entry[order_tail] <= {header_only_take, slice_origin_error, config_error || header_only_take, entry_engine,
-                                  stream_id};
+      order_entry[order_tail] <= entry_word;
+    end
+    if (head_from_push) begin
+      head_entry <= entry_word;
+    end else if (order_pop) begin
+      head_entry <= order_entry[order_head + 3'd1];
     end
   end
 
@@ -330,6 +390,8 @@ module bse_dispatch #(
       order_head  <= 3'd0;
       order_tail  <= 3'd0;
       order_count <= 4'd0;
+      head_valid  <= 1'b0;
+      full_q      <= 1'b0;
     end else begin
       if (order_push) begin
         order_tail <= order_tail + 3'd1;
@@ -337,11 +399,9 @@ module bse_dispatch #(
       if (order_pop) begin
         order_head <= order_head + 3'd1;
       end
-      if (order_push && !order_pop) begin
-        order_count <= order_count + 4'd1;
-      end else if (order_pop && !order_push) begin
-        order_count <= order_count - 4'd1;
-      end
+      order_count <= order_count_next;
+      head_valid  <= order_count_next != 4'd0;
+      full_q      <= order_count_next[3];
     end
   end
 

@@ -24,6 +24,18 @@ module bse_engine (
   output logic        idle
 );
 
+  // reset register
+  // the pin loads this one register, which resets every unit; idle stays low while it is asserted,
+  // so no start is sent to an engine whose units are still in reset
+  logic unit_rst_n;
+  logic control_idle;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  assign idle = control_idle && unit_rst_n;
+
   // control
   logic [31:0] block_crc;
   logic [14:0] block_origin;
@@ -56,7 +68,7 @@ module bse_engine (
 
   bse_engine_control u_control (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n),
     .start_valid       (start_valid),
     .start_ready       (start_ready),
     .start_origin      (start_origin),
@@ -68,7 +80,7 @@ module bse_engine (
     .byte_ready        (byte_ready),
     .byte_last         (byte_last),
     .byte_flag_len     (byte_flag_len),
-    .idle              (idle),
+    .idle              (control_idle),
     .block_crc         (block_crc),
     .block_origin      (block_origin),
     .block_tag         (block_tag),
@@ -135,7 +147,7 @@ module bse_engine (
 
   bse_mtf u_mtf (
     .clk       (mtf_clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .clear     (load_start),
     .in_valid  (byte_valid & byte_ready),
     .in_byte   (byte_data),
@@ -147,7 +159,7 @@ module bse_engine (
 
   bse_zero_run u_zero_run (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .clear     (load_start),
     .in_valid  (rank_valid),
     .in_rank   (rank),
@@ -169,7 +181,7 @@ module bse_engine (
 
   bse_symbol_buffer u_symbol_buffer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (unit_rst_n),
     .load_start  (load_start),
     .load_valid  (sym_valid),
     .load_symbol (sym),
@@ -213,7 +225,7 @@ module bse_engine (
 
   bse_counter u_counter (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .ready      (counter_ready),
     .busy       (counter_busy),
     .in_valid   (count_valid),
@@ -250,7 +262,7 @@ module bse_engine (
 
   bse_selector u_selector (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n),
     .sym_count      (sym_count),
     .init_start     (init_start),
     .init_done      (init_done),
@@ -306,7 +318,7 @@ module bse_engine (
 
   bse_code_builder u_builder (
     .clk            (builder_clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n),
     .build_start    (build_start),
     .build_done     (build_done),
     .codes_start    (codes_start),
@@ -346,7 +358,7 @@ module bse_engine (
 
   bse_emitter u_emitter (
     .clk           (emitter_clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
     .start         (emit_start),
     .done          (emit_done),
     .block_crc     (block_crc),
@@ -422,7 +434,7 @@ module bse_engine (
 
   bse_sram_128x64 u_count_ram0 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n),
     .rd_req   (cnt_ren[0]),
     .rd_addr  (cnt_raddr[0]),
     .rd_data  (cnt_rdata[0]),
@@ -435,7 +447,7 @@ module bse_engine (
 
   bse_sram_128x64 u_count_ram1 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n),
     .rd_req   (cnt_ren[1]),
     .rd_addr  (cnt_raddr[1]),
     .rd_data  (cnt_rdata[1]),
@@ -448,7 +460,7 @@ module bse_engine (
 
   bse_sram_128x64 u_count_ram2 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n),
     .rd_req   (cnt_ren[2]),
     .rd_addr  (cnt_raddr[2]),
     .rd_data  (cnt_rdata[2]),
@@ -461,7 +473,7 @@ module bse_engine (
 
   bse_sram_128x64 u_count_ram3 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n),
     .rd_req   (cnt_ren[3]),
     .rd_addr  (cnt_raddr[3]),
     .rd_data  (cnt_rdata[3]),
@@ -499,7 +511,7 @@ module bse_engine (
 
   bse_sram_256x32 u_length_ram (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (unit_rst_n),
     .req    (len_req),
     .we     (len_we),
     .addr   (len_addr),
@@ -527,7 +539,7 @@ module bse_engine (
 
   bse_sram_256x128 u_code_ram (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (unit_rst_n),
     .req    (code_req),
     .we     (code_we),
     .addr   (code_addr),

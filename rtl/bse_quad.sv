@@ -204,7 +204,7 @@ module bse_quad (
       .out_data  (engine_byte_fields[engine])
     );
 
-    bse_slice #(.WIDTH(65)) u_out_slice (
+    bse_slice #(.WIDTH(65), .GROUP(17)) u_out_slice (
       .clk       (core_clk),
       .rst_n     (core_logic_rst_n),
       .in_valid  (engine_out_valid[engine]),

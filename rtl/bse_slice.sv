@@ -1,5 +1,6 @@
 module bse_slice #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int GROUP = WIDTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,6 +13,8 @@ module bse_slice #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
 );
+
+  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
 
   logic             main_valid;
   logic [WIDTH-1:0] main_data;
@@ -37,12 +40,35 @@ module bse_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free && (skid_valid || accept)) begin
-      main_data <= skid_valid ? skid_data : in_data;
+  // a wide slice steers each group of data bits from its own copy of skid_valid, so that no single
+  // register drives the whole width; where the copy is low, in_valid alone means accept
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam int LOW  = group * GROUP;
+    localparam int HIGH = LOW + GROUP < WIDTH ? LOW + GROUP - 1 : WIDTH - 1;
+
+    logic skid_copy;
+
+    if (group == 0) begin : g_first
+      assign skid_copy = skid_valid;
+    end else begin : g_copy
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          skid_copy <= 1'b0;
+        end else if (main_free) begin
+          skid_copy <= 1'b0;
+        end else if (in_valid) begin
+          skid_copy <= 1'b1;
+        end
+      end
     end
-    if (accept && !main_free) begin
-      skid_data <= in_data;
+
+    always_ff @(posedge clk) begin
+      if (main_free && (skid_copy || in_valid)) begin
+        main_data[HIGH:LOW] <= skid_copy ? skid_data[HIGH:LOW] : in_data[HIGH:LOW];
+      end
+      if (in_valid && !skid_copy && !main_free) begin
+        skid_data[HIGH:LOW] <= in_data[HIGH:LOW];
+      end
     end
   end
 
