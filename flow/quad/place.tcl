@@ -93,6 +93,12 @@ repair_design
 # setup repair at the slow corner with variation
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# legalization can carry a repair buffer far from its net in the crowded strip (a scan output lost
+# 190 ps so at 625 ps), so the repair runs once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
