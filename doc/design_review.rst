@@ -4,14 +4,16 @@ Design review
 The plan was reviewed before design work by readings that had no part in it
 and were given only the requirements and the plan. Each worked concrete cases
 through it by hand. A second reading later added three cases on resets and
-configuration errors (S1 to S3). The change that assigns codes one table at
+configuration errors (R12 to R14). The change that assigns codes one table at
 a time was read the same way, given only the specification and the change,
 and added B1 and B2. The four-engine derivative was read the same way, given
 the requirements and its plan, and added Q1 to Q4. The functional ECO of
 ``bse_quad`` (release 2.1) was read the same way, given the requirements, the
 plan, and the released interface, specification, dispatcher and arbiter, and
 added E1 to E5. E1 and E2 are faults of the released dispatcher, which ``bse``
-1.1 shares. The findings, the fix now in the design and
+1.1 shares. The speed grade of ``bse_quad`` at 1.6 GHz (release 3.0) was read
+the same way, given the requirements, the plan, 2.1's margin tables, RTL,
+constraints and limits, with 2.1's delays at 625 ps, and added S1 to S5. The findings, the fix now in the design and
 the test or run that covers each are listed below. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -106,7 +108,7 @@ their plusargs (``test=NAME``).
        are at the channel mouth, and the channels are routing-only.
      - the placed layout, ``scripts/check_floorplan.py`` (orientations and
        blockages), sign-off clock-pin slew and taps once routed
-   * - S1
+   * - R12
      - ``core_rst_n`` alone: the output domain's AND gate drops
        ``m_axis_tvalid`` between ``out_clk`` edges while the DMA runs.
      - high
@@ -114,14 +116,14 @@ their plusargs (``test=NAME``).
        synchronizer. The offered word is held until accepted, then the abort
        word is sent.
      - ``test=reset_offsets``
-   * - S2
+   * - R13
      - ``out_rst_n`` alone in mid-packet: words vanish and the remainder ends
        with a good status word.
      - high
      - The arbiter stops writing while the output side is in reset, discards
        the rest of the packet and sends one abort word.
      - ``test=reset_out``
-   * - S3
+   * - R14
      - A rejected configuration's error status has no place in the output
        order.
      - medium

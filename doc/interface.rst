@@ -1,7 +1,7 @@
 Interface
 =========
 
-Yellowhammer-BSE (level ``bse``) takes Burrows-Wheeler output on one 64-bit
+Yellowhammer-BSE (``bse_quad``) takes Burrows-Wheeler output on one 64-bit
 AXI4-Stream and returns one bzip2 block per input block on a second 64-bit
 AXI4-Stream. This chapter gives everything that is seen at the ports. Internal
 structure is in the specification chapter.
@@ -12,7 +12,7 @@ Ports
 =================  =====  =====  ==========  =============================================
 Port               Dir    Width  Clock       Use
 =================  =====  =====  ==========  =============================================
-``core_clk``       in     1                  1.4 GHz core clock (714 ps)
+``core_clk``       in     1                  1.6 GHz core clock (625 ps)
 ``core_rst_n``     in     1      async       core reset, active low
 ``out_clk``        in     1                  1.0 GHz stream fabric clock
 ``out_rst_n``      in     1      async       output reset, active low

@@ -5,9 +5,16 @@ Yellowhammer-BSE is the entropy-coding back end of a bzip2-compatible
 compressor. It codes each block of Burrows-Wheeler output with move-to-front,
 zero-run (RUNA/RUNB) and six-table Huffman coding, and returns one bzip2 block
 per input block. The chip holds eight of these blocks, each behind a
-suffix-sort front end. The block is one flat level named ``bse`` on ASAP7,
-restricted to the yield-approved cell list, with ``core_clk`` at 1.4 GHz.
-The ports and packet formats are given in the interface chapter.
+suffix-sort front end. The block is ``bse_quad`` on ASAP7, restricted to the
+yield-approved cell list, with four engines and ``core_clk`` at 1.6 GHz
+(release 3.0). It is built as two levels: the engine ``bse_engine`` is
+hardened once and placed four times in the top. The ports and packet formats
+are given in the interface chapter.
+
+The flat two-engine block ``bse`` (release 1.1) and releases 2.0 and 2.1 of
+``bse_quad``, at 714 ps, are built from commit d27e02f, whose documents
+describe them. Figures of those releases that are kept below are marked as
+theirs.
 
 Block structure
 ---------------
@@ -15,23 +22,21 @@ Block structure
 =========================  ========================  =====================================================
 Unit                       Module                    Job
 =========================  ========================  =====================================================
-input slice, dispatcher    ``bse_dispatch``          registers the input, decodes configuration, hands each
+input buffer, dispatcher   ``bse_dispatch``          registers the input, decodes configuration, hands each
                                                      block to an idle enabled engine one byte per cycle,
                                                      keeps the order queue
-engine                     ``bse_engine``            codes one block at a time, ``ENGINES`` copies (2 to 4)
+register slices            ``bse_slice``             two entries on every handshake between the top and an
+                                                     engine
+engine                     ``bse_engine``            codes one block at a time, four copies
 output arbiter             ``bse_out_arbiter``       passes whole packets to the FIFO in order
 output FIFO                ``bse_async_fifo``        16 words of 66 bits in flip-flops, Gray pointers
 reset synchronizers        ``bse_reset_sync``        each reset into each clock
 =========================  ========================  =====================================================
 
-``ENGINES`` is 2. Synthesis of the full design with four engines gave
-192,852 cells, about 47,000 an engine, so two engines come nearest the
-planned 88,000 cells and stay within what sign-off can run on one level.
-With the builder's state reduced (Code assignment), trial syntheses give
-83,725 cells for two engines, 122,222 for three and 161,733 for four, so two
-remain the nearest and the only count within about 110,000 cells. Two
-engines halve the sustained rate to 0.39 GB/s on 32 KiB blocks and leave 22
-macros in the layout.
+The top module ``bse_quad`` holds these units and one reset register per
+engine, and ``ENGINES`` is 4. The engine is hardened as a level of its own
+and placed four times (Four-engine derivative). At the first synthesis of release 3.0 the engine
+has 38,338 cells (2.1: 38,293) and the top 10,403 (2.1: 9,780).
 
 Each engine contains these units.
 
@@ -352,9 +357,8 @@ emission                    *n* + at most 3,700         header, selectors, lengt
 
 The rows add up to 6\ *n* + 39,700, so a block takes at most
 6\ *n* + 40,000 cycles of engine time, or 236,608 cycles for 32,768 bytes.
-Four engines would sustain
-4 x 32,768 B x 1.4 GHz / 236,608 = 0.776 GB/s, and the two that are built
-sustain 0.388 GB/s. The input stream is busy for
+The four engines sustain 4 x 32,768 B x 1.6 GHz / 236,608 = 0.886 GB/s, and
+0.776 GB/s at 1.4 GHz. The input stream is busy for
 *n* cycles of each block, so four engines occupy it for 4\ *n* of every
 6\ *n* + 40,000 cycles.
 
@@ -366,17 +370,17 @@ To keep the emission phases of equal blocks from overlapping, the dispatcher
 starts a block no sooner than the previous block's *n* plus 3,700 cycles after
 the previous start. The first beat of a packet is accepted only when a block
 could start from it at once (an enabled engine idle, pacing elapsed, room in
-the order queue), so a block's wait for an engine is spent before its header
-is accepted. A configuration beat offered at that point is taken without
-waiting for an engine. Four such starts at 32 KiB take 4 x 36,468 = 145,872
+the order queue, the input buffer empty), so a block's wait for an engine is
+spent before its header is accepted. A configuration beat offered at that
+point is taken without waiting for an engine. Four such starts at 32 KiB take 4 x 36,468 = 145,872
 cycles, less than one block time, so the sustained rate is unchanged. A block
 that waits for an earlier block's packet is not counted in the engine time.
 
 A configuration or header-only beat that was offered and refused in one cycle
-is accepted in the next if the order queue then has a free entry for it and
-for any beat already in the input slice or its skid register. The conditions
-are registered (``start_possible_q``, ``config_offered`` and
-``header_only_offered``), because the engines' state is far from the port.
+can be accepted in the next if the order queue has an entry for it and for
+every beat ahead of it in the input buffer (Room and full flags). Every
+admission condition reaches the port through the ready register, because the
+engines' state is far from the port.
 ``expect_header`` is 1 where the next beat is the first of a packet. It takes
 the accepted beat's ``tlast``, except that a configuration taken where a first
 beat was expected keeps it at 1, so ``s_axis_tuser`` on a later beat of a
@@ -395,12 +399,15 @@ Clocks and resets
 =============  =========  ================================================
 Clock          Period     Contents
 =============  =========  ================================================
-``core_clk``   714 ps     input, dispatcher, engines, arbiter, FIFO write side
+``core_clk``   625 ps     input, dispatcher, engines, arbiter, FIFO write side
 ``out_clk``    1.000 ns   FIFO read side, output stream
 =============  =========  ================================================
 
-The clocks are asynchronous. ``core_clk`` is half the chip's DDR5-5600 data
-clock and is shared with the front end, so the input needs no crossing.
+The clocks are asynchronous. ``core_clk`` is half the chip's DDR5-6400 data
+clock and also clocks the front end, so the input needs no crossing. The
+same design serves the chip's 1.4 GHz part (714 ps, DDR5-5600) as well,
+because every budget at 625 ps is tighter than at 714 ps and hold does not
+depend on the period.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in each clock. Logic behind the synchronizers uses synchronous
@@ -430,44 +437,37 @@ their test enable on ``scan_en``.
 Clock trees
 ~~~~~~~~~~~
 
-Both clock pins are on the south edge, between the input and output data
-pins. Each clock gets one tree of LVT buffers (x4 to x16, an x24 root) with a
-skew bound of 25 ps, which leaves room under the sign-off rule that
-registers on port paths lie within 5% of the period of the mean arrival. The
-memories' clock pins stay on the register tree, because their arrivals fall
-within the flops' spread. The clock gates of each engine (move-to-front list,
-builder, emitter) stand at the head of their branches, so they are reached
-well before the registers they feed, and the branches behind them are
-balanced with the rest of the tree. The emitter's clock runs during the
-emission phase and for three cycles after it, and is stopped at all other
-times outside reset.
+Both clock pins are on the top's south edge, between the input and output
+data pins. Each level builds its own trees of LVT buffers (x4 to x16, an x24
+root) with a skew bound of 25 ps, which leaves room under the sign-off rule
+that registers on port paths lie within 5% of the period of the mean arrival.
+The memories' clock pins stay on the engine's register tree, because their
+arrivals fall within the flops' spread. The clock gates of each engine
+(move-to-front list, builder, emitter) stand at the head of their branches,
+so they are reached well before the registers they feed, and the branches
+behind them are balanced with the rest of the tree. The emitter's clock runs
+during the emission phase and for three cycles after it, and is stopped at
+all other times outside reset. The top's tree is balanced against the
+engines' insertion delay (Clock and reset across the boundary).
 
-=============  ========  ======  ======================  =============
-Clock          Buffers   Levels  Insertion at SS (ps)    Skew at SS
-=============  ========  ======  ======================  =============
-``core_clk``   845       9       356 to 370 (flops)      14.0 ps
-``out_clk``    13        3       124 to 125              0.9 ps
-=============  ========  ======  ======================  =============
-
-The table gives the tree builder's figures for run 020. The port registers of
-``core_clk`` lie within 3.5 ps of the mean arrival (``make check-layout``),
-and in run 008 the memories' clock pins arrived within the flops' spread. The
-tree's nets between buffers route on M4 to M7, and the layout stage estimates
-clock wires on M5.
+The layout stage estimates clock wires on M5. The trees' figures are given in
+the run records.
 
 Timing
 ------
 
 The slow corner is SS (0.63 V, 100 C) with 5% on-chip variation. Setup
 uncertainty is 20 ps on ``core_clk`` and 30 ps on ``out_clk``, and hold
-uncertainty is 8 ps.
+uncertainty is 8 ps. The FIFO's crossings and the asynchronous reset inputs
+are bounded by one ``core_clk`` period (625 ps).
 
 The move-to-front recurrence is the critical loop. Comparing the byte with
 all 256 entries, the 256-bit prefix that sets the shift range and the shift
 multiplexer were estimated at about 575 ps of LVT logic at SS, which leaves
-too little of the 714 ps for setup, uncertainty, variation and skew. The unit
-therefore compares the next byte with the list before the current update, and
-corrects that match vector by the current move: entries above the current rank
+too little of the period for setup, uncertainty, variation and skew, as it
+already did at the 714 ps of releases 1.1 to 2.1. The unit therefore compares
+the next byte with the list before the current update, and corrects that
+match vector by the current move: entries above the current rank
 keep their position, entries below it move down by one, and a byte equal to
 the current one has rank 0. The comparators leave the loop, which keeps only
 the prefix OR and the multiplexers. The byte register is replicated so that no
@@ -476,68 +476,53 @@ copy drives more than 32 comparators.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle with the long edge south, sized so that
-standard cells, taps and macros fill 62% of the core at the first synthesis
-of two engines.
+Four engine frames stand in a row across the north of the top's core, and the
+dispatcher, arbiter, FIFO and boundary slices fill a strip below them. The
+frame and the outline are derived under Frame and outline. The top's outline
+(die 522.72 x 349.92 um) is that of releases 2.0 and 2.1, so release 3.0
+takes 2.1's place on the chip's floorplan.
 
-==============================  ===================  ==============================================
-Item                            Value                Derivation
-==============================  ===================  ==============================================
-standard-cell area              13,504 um2           synthesis of two engines
-macro area                      34,259 um2           8 x 3,387 + 8 x 281 + 2 x 351 + 2 x 1,404 + 2 x 702
-core area                       77,680 um2           (13,504 + 34,259) / (0.62 - tap share 0.0044)
-core                            341.28 x 227.61 um   3:2, width on the 0.216 um site grid, height on rows
-die                             345.60 x 231.93 um   2.16 um margin for pins and row end caps
-==============================  ===================  ==============================================
-
-The engines stand in two columns of 170.6 um, engine 0 at the west next to the
-input pins. The north of each column holds its four symbol-buffer banks as two
+Inside a frame the four symbol-buffer banks stand across the north as two
 facing pairs around 14 um channels. The west bank of a pair is turned R180 and
 the east one MX, so all pins face the channel and the clock, address and
-enable pins come to its south end. The channels are routing-only under
-placement blockages, and the banks' wrapper registers stand at their mouths.
-The banks are 166.6 um tall, so the core has only a 60 um strip below them.
-The seven small memories of each engine therefore stand beside its band on
-the band's south edge, with two logic channels between them. The four count
-memories (MX) face an 11.3 um channel on the band side, which holds their 840
-wrapper registers and the count unit. The codes and workspace memories (R180)
-stand back to back with them and face a 4.6 um channel, which they share with
-the lengths memory (MX) across it. The channels keep their rows and taps. The
-count channel also carries the count data south to the strip, so it gets
-more than the 62% of the 15.9 um that its share of the pins would give (840
-of 1,347, counting the codes memory's write-data bits 127 to 102, which now
-carry first codes). Split by pins (9.9 and 6.0 um), it had seven gcell edges
-over the routing reserve, at 10.7 um one, and at 11.3 um none. Every memory's
-registers thus stand at its own pins, and no memory's data has to cross
-another memory, where M6 is the only horizontal layer left. The logic of both engines, the dispatcher at the west and the arbiter,
-FIFO and ``out_clk`` logic at the east, fills the south strip and the spaces
-beside the memories. Placement spreads the cells at a density of 0.58, which
-gives the smaller netlist after the builder's recovery about the footprint
-that 0.65 gave the larger one. Wires from the wrapper registers up a channel run up to
-about 160 um with no room for buffers, so their drivers are x8 cells.
+enable pins come to its south end. The band has no rows, so the channels carry
+routing only, and the banks' wrapper registers stand at their mouths. A wire
+that runs up a channel, where no buffer can stand, gets an x8 driver at the
+mouth.
 
-The stream, clock and reset pins are on the south edge in the order given in
-the integration notes, on M5, and the scan ports on the west edge on M4.
+The seven small memories stand in one row 10.8 um under the band, as facing
+pairs around 9 um channels (codes and workspace, then the count memories two
+by two) with the lengths memory last. Each is moved east until its pin column
+lies between the M3 and M5 tracks, because a pin column on either layer's
+tracks made the router's access break the M4 spacing rules. The engine's
+logic and its boundary registers fill the 44 um strip below the codes memory,
+and all engine pins are on its south edge on M5.
+
+In the top's strip the dispatcher stands west of the centre and the arbiter,
+FIFO and ``out_clk`` logic east of it, and each engine's slices and reset
+register stand below that engine's pins. The stream, clock and reset pins are
+on the south edge on M5 in the order given in the integration notes, and the
+scan ports on the west edge on M4.
 
 Power grid
 ~~~~~~~~~~
 
-==========  ==================================  ========================
-Layer       Shapes                              Use
-==========  ==================================  ========================
-M1, M2      rails on every row                  cells
-M5          0.12 um straps, 5.4 um pitch        rails
-M5          0.12 um straps, 1.08 um pitch       over each memory, its M4 bars
-M6          0.288 um straps, 5.4 um pitch
-M7          0.544 um straps, 10.8 um pitch
-M8, M9      1.6 um straps, 21.6 um pitch        M9 shapes are the pins
-==========  ==================================  ========================
+============  ==================================  =========  =============================
+Layer         Shapes                              Level      Use
+============  ==================================  =========  =============================
+M1, M2        rails on every row                  both       cells
+M5            0.12 um straps, 5.4 um pitch        both       rails
+M5            0.12 um straps, 1.08 um pitch       engine     over each memory, its M4 bars
+M6            0.288 um straps, 5.4 um pitch       both
+M7            0.544 um straps, 10.8 um pitch      both       the engine's supply pins
+M8, M9        1.2 um straps, 5.4 um pitch         top        M9 shapes are the pins
+============  ==================================  =========  =============================
 
-The memories draw most of the block's power (148 of 178 mW in sign-off's
-workload, Liberty's figures plus the specification's for IR analysis), and a
-count memory is only 8.4 um wide, so each memory has its own dense M5 straps.
-The static drop was 1.9% on VDD and 1.7% on VSS against the 3% limit at the
-grid's introduction (run 007), and is 1.85% and 1.60% in run 020.
+The memories draw most of an engine's power, and a count memory is only 8.4
+um wide, so each memory has its own dense M5 straps. For IR analysis each
+memory's Liberty power is raised by 2.9 mW for a ``fakeram7_2048x39``, 1.8 mW
+for a ``fakeregfile_128x64`` and 1.4 mW for any other macro. These are the
+figures at 1.4 GHz (2.5, 1.5 and 1.2 mW) scaled by 1.6 / 1.4 and rounded up.
 
 Signals route on M2 to M7. The clock tree's nets between its buffers route on M4 to M7, with
 pieces of at most 2 um on M2 and M3 where a net only joins two neighbouring pins. A tree net whose
@@ -548,11 +533,12 @@ only.
 Four-engine derivative
 ----------------------
 
-``bse_quad`` is the block with the four engines of the requirements. It has
-the ports, clocks, modes and pin order of ``bse``, and sustains 0.776 GB/s on
-32 KiB blocks where ``bse`` sustains 0.39 GB/s. Four engines synthesize to
-161,733 cells flat, over what one sign-off level takes, so the engine is
-hardened once as a level of its own and placed four times.
+``bse_quad`` is the block with the four engines of the requirements. It
+derives from the flat block ``bse`` of release 1.1, which built two engines
+and sustained 0.39 GB/s at 1.4 GHz, and keeps its ports, modes and pin order.
+Trial syntheses of ``bse`` gave 161,733 cells for four engines, over the about
+110,000 cells that sign-off can run on one level, so the engine is hardened
+once as a level of its own and placed four times.
 
 Levels
 ~~~~~~
@@ -565,19 +551,19 @@ Level           Top module          Contents
                                     slices, one reset register per engine, four ``bse_engine``
 ==============  ==================  ===============================================================
 
-The engine is the same module as in ``bse``. Its only change is a pair of scan
-ports, ``scan_in[3:0]`` and ``scan_out[3:0]``, with ``scan_out`` tied low in
-the RTL. Its chains are stitched after placement, as in ``bse``, and ``bse``
-ties the engine's scan inputs low and leaves its scan outputs open, so the
-netlist of ``bse`` is unchanged. Each level has its own configuration and
-design file, and the engine is signed off first.
+The engine is the module of ``bse`` with a pair of scan ports,
+``scan_in[3:0]`` and ``scan_out[3:0]``, with ``scan_out`` tied low in the RTL,
+and from release 3.0 with a reset register of its own (Engine reset
+register). Its chains are stitched after placement. Each level has its own
+configuration and design file, and the engine is signed off first.
 
 Boundary
 ~~~~~~~~
 
-In ``bse`` the dispatcher chooses an engine from the engines' ``idle`` and
-``start_ready`` in the cycle in which it raises ``start_valid``, and the
-byte handshake advances the dispatcher on the engine's ``byte_ready``. At the
+In ``bse`` (release 1.1) the dispatcher chose an engine from the engines'
+``idle`` and ``start_ready`` in the cycle in which it raised ``start_valid``,
+and the byte handshake advanced the dispatcher on the engine's
+``byte_ready``. At the
 quad an engine's pins can be 240 um from the dispatcher, so a path out to an
 engine and back within one cycle does not fit. Every handshake across the
 boundary therefore passes a two-entry register slice on the top side, placed
@@ -608,29 +594,21 @@ low, so the dispatcher never sends a second block to an engine that has not
 yet taken the first. The dispatcher's pacing already spaces the starts of
 32 KiB blocks by 36,468 cycles, so the late ``idle`` costs no throughput.
 
-The input slice of the dispatcher stays at the input pins, because the
-``s_axis`` inputs had only 46.7 ps of setup slack at SS in ``bse`` (release
-1.1). Their worst paths decode the block header in about ten gates between
-the pin and the dispatcher's length and origin registers. At the top the
-inputs have less: the port budget counts from the mean clock arrival of the
-top's own registers, about 12 ps later than that of all registers, and hold
-repair delays a few input nets ahead of both the decode and the short
-branches to the slice registers. The 714 ps period is split at
-each engine pin group between the top side with the wire and the engine. The
-top side of every pin is a slice register or the reset register within about
-30 um of the pin, whose clock-to-output and wire take about 100 ps at SS.
+The dispatcher's input stays at the input pins. In ``bse`` (release 1.1)
+the ``s_axis`` inputs had only 46.7 ps of setup slack at SS, and at the top of
+releases 2.0 and 2.1 less (+20.1 and +19.4 ps at 714 ps), because their worst
+paths decoded the block header in about ten gates between the pin and the
+dispatcher's registers. At the top the port budget also counts from the mean
+clock arrival of the top's own registers, about 12 ps later than that of all
+registers, and hold repair delays a few input nets. In release 3.0 a pin
+register takes each beat before any decode (Input buffer).
 
-=============================  ===========  ===========  ===============================================
-Engine pins                    Top side     Engine       Reason
-=============================  ===========  ===========  ===============================================
-inputs (start, bytes, ready)   25%, 178 ps  536 ps       ``start_valid`` and ``out_ready`` fan out into
-                                                         the engine's control and had about 40 ps to
-                                                         spare at 35% after synthesis
-outputs                        35%, 250 ps  464 ps       driven straight from registers (about 95 ps)
-``rst_n``                      15%, 107 ps  607 ps       reaches every register of the engine, and
-                                                         missed by 121 ps at 35%
-scan inputs, ``scan_en``       25%          75%          functional mode; 3 ns each way in shift
-=============================  ===========  ===========  ===============================================
+The period is split at each engine pin group between the top side with the
+wire and the engine. The top side of every pin is a slice register or the
+reset register within about 30 um of the pin, whose clock-to-output and wire
+take about 100 ps at SS. Releases 2.0 and 2.1 gave the top side 25% of the
+period at the inputs, 35% at the outputs and 15% at ``rst_n``. The shares at
+625 ps are derived under Engine port budgets.
 
 These budgets are the engine's input and output delays in its constraints.
 The top is timed through the engine's Liberty model, which carries the
@@ -660,9 +638,9 @@ Scan
 ~~~~
 
 The quad keeps the 16 chains of ``bse`` on the same west-edge ports. Each
-engine has four chains of its own, balanced within a few flops, and each
-engine chain joins one top chain. The top's own flops are spread over all 16
-chains so that the chains end within 5% of each other. A chain passes a
+engine has four chains of its own, balanced within a few flops, and top chain
+4\ *k* + *j* takes chain *j* of engine *k*. The top's own flops are spread
+over all 16 chains so that the chains end within 5% of each other. A chain passes a
 lockup latch where it enters and where it leaves an engine, because the
 top's tree and the engine's tree are balanced only to one level's skew.
 
@@ -693,24 +671,14 @@ density of 0.58. The trials placed the engine at that density. With 6 um
 channels between the small memories, four gcell edges were over the routing
 reserve, and 9 um channels left none. A 26 um logic strip (core 289.7 um
 tall, about the plan's frame) left nine router faults and a 35 um strip
-three, and only the 44 um strip routed clean. The seven small memories stand
-in one row under the band, and each is moved so that its pin column falls
-between the M3 and M5 tracks, which the router needed at the count memories.
-The engine's rows hold 49% cells, and the quad's flat-equivalent
-utilization (standard cells, taps and memories of all levels over the core)
-is below the 62% of ``bse``, because the frame's height is set by the band
-and the logic strip and not by the engine's cell area.
+three, and only the 44 um strip routed clean. In release 2.0 the engine's
+rows held 49% cells, and the quad's flat-equivalent utilization (standard
+cells, taps and memories of all levels over the core) was 54.6%, below the
+62% of ``bse``, because the frame's height is set by the band and the logic
+strip and not by the engine's cell area.
 
-The quad's outline is frozen with its RTL: die 522.72 x 349.92 um (182,910
-um2), core 518.40 x 345.60 um, and the engine's die 129.60 x 312.12 um.
-
-Inside a frame the four symbol buffers stand as two facing pairs around
-routing channels across the engine's north, and the seven small memories and
-the logic are below them. All engine pins are on its south edge. In the
-quad's strip, the dispatcher stands west of the centre and the arbiter, FIFO
-and ``out_clk`` logic east of it, and each engine's slices and reset register
-stand below that engine's pins. The stream, clock and reset pins keep the
-order and edge of ``bse``, and the scan ports the west edge.
+Both outlines were frozen with the RTL of release 2.0 and are kept in release
+3.0 (Frame at 625 ps).
 
 Power grid and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -718,7 +686,7 @@ Power grid and static drop
 Each engine has its own grid from the M1 rails up to M7, and its M7 straps are
 its power pins. The top's M8 and M9 straps cross the whole core, drop onto
 the engines' M7 pins, and feed the strip's own grid of M1 to M7. The static
-drops of the two levels add, so the 3% per rail is shared as 1.2% inside an
+drops of the two levels add, so the 3% per rail is split as 1.2% inside an
 engine and 1.8% in the top. The top takes the larger share because its current
 enters through the bumps' M9 points and crosses the core on M8 and M9 to every
 engine, while an engine's grid carries only its own load from its M7 pins (run
@@ -726,25 +694,27 @@ engine, while an engine's grid carries only its own load from its M7 pins (run
 sign-off judges its own share, and a project check holds the sum of the two
 levels' drops per rail to 3%.
 
+The top's M8 and M9 stand at a quarter of the 21.6 um pitch of ``bse``.
+Sign-off places each engine's load on one node at its centre, so the top's
+drop there follows the nearest M8 strap. With each engine at 87.3 mW, the
+top's drop read 6.1% at 21.6 um, 2.2% at 10.8 um and 1.55% on VDD at 5.4 um
+(run 022).
+
 Functional ECO (release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 changes the dispatcher and arbiter of ``bse_quad`` by a
-functional ECO on 2.0's routed top. It fixes two faults that 2.0 shares with
-``bse`` 1.1 and answers a header beat with ``tlast`` by one status word
-without an engine. The interface of 2.1 is the interface chapter with three
-changes, made in the ECO's copy of it: the header-only packet, the rule that
-``s_axis_tuser`` is read only on the first beat of a packet, and the
-order-queue row that admits no first beat while the queue is full.
-
-2.0's RTL, constraints and flow scripts are frozen, and make rebuilds 2.0's
-databases from them. The change stands in ``eco/`` as patches to the RTL, the
-interface and this chapter, the model, the cases and the testbench. Make
-applies them with no fuzz to a copy under ``build/eco/src``, from which the
-ECO's synthesis, bench, mutants and proofs read.
+Release 2.1 changed the dispatcher and arbiter of ``bse_quad`` by a
+functional ECO on 2.0's routed top. It fixed two faults that 2.0 had in common
+with ``bse`` 1.1 (design review E1 and E2) and answered a header beat with
+``tlast`` by one status word without an engine. Its changes to the RTL, the
+interface, this chapter, the model, the cases and the testbench are now part
+of the sources, and release 3.0 builds them through the whole flow like the
+rest of the design. 2.1 added three rules to the interface: the header-only
+packet, ``s_axis_tuser`` read only on the first beat of a packet, and no
+first beat admitted while the order queue is full.
 
 ===================================  =========================================================
-Change in the RTL                    Gates in the ECO
+Change in the RTL                    Gates of 2.1's ECO
 ===================================  =========================================================
 ``expect_header`` follows ``tlast``  an AND2 that keeps ``tuser`` only where a first beat was
                                      expected
@@ -767,23 +737,19 @@ status word from the arbiter         CFG cleared and LEN, ORG and the tag set fo
                                      multiplexer
 ===================================  =========================================================
 
-The ECO script ``eco/layout.tcl`` reads 2.0's routed database, makes these
-edits by hand in the netlist (70 cells added, 4 of them in place of removed
-gates), and places each new cell at the mean place of the cells that it
-connects, the dispatcher's west of the strip's centre and the arbiter's east
-of it, before legalizing them with every other cell locked. Each new register is a scan flop placed beside
-the entry's bit 8, or ``config_offered``, and follows that register in its
-chain. Only the nets whose pins changed lose their wires and are routed
-again. Fill, supply connections, the GDS merge and the views follow. Hold,
-slew, capacitance and fanout are checked after the route, and the script
-repairs them only where the edit broke them.
+The ECO edited 2.0's routed netlist by hand (70 cells added, 4 of them in
+place of removed gates, and 17 new scan flops in chains 3 and 4). Each new
+cell was placed at the mean place of the cells that it connects, the
+dispatcher's west of the strip's centre and the arbiter's east of it, with
+every other cell locked, and only the 147 nets whose pins changed were routed
+again. Its sign-off
+kept 2.0's ports, pins, placement and clock tree, with the replaced gates and
+the new registers as the only exceptions. The record is
+``runs/038-quad-eco.rst``.
 
-The ECO's sign-off configuration ``signoff/bse_quad_eco.toml`` has the quad's
-limits and a ``[frozen]`` table with 2.0's routed top as the start. Ports,
-pins, pin order, outline, placement and the clock tree are kept, and the four
-replaced gates and the 17 new registers on the clock tree are its exceptions.
-The other new gates change no kept item. Goals bound the cells added and
-removed and the nets rerouted at the ECO's own count.
+Release 3.0 replaces the free-entry sum by the room flag ``room_q``,
+``order_full`` by the full flag ``full_q``, and the read of the queue's head
+by the register ``head_entry`` (Speed grade at 1.6 GHz).
 
 Speed grade at 1.6 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -926,3 +892,60 @@ reset register, stays low from the top's reset until the engine has been
 reset and reached its idle state, also for a reset of one cycle. The engine's
 ports are unchanged. An engine enters and leaves reset one cycle later than
 in 2.1, and after a core reset ``s_axis_tready`` first rises one cycle later.
+
+Stream budget
+^^^^^^^^^^^^^
+
+The input stream keeps the share of the period that the chip had outside the
+block at 714 ps, 40% (285 ps). At 625 ps that is 250 ps outside the block for
+the ``s_axis`` inputs and for ``s_axis_tready``, which leaves 375 ps inside.
+The output stream stays on ``out_clk`` with its 500 ps budgets, and the scan
+ports keep 30% of the period in functional mode.
+
+Engine port budgets
+^^^^^^^^^^^^^^^^^^^
+
+The engine's shares at 625 ps come from the first placement and routing of
+both levels at 625 ps, which still used the shares of 2.x. The table gives
+the worst setup slack of each pin group on each side, from the flow's timing
+on extracted wires at SS.
+
+======================  ===============  ===============
+Pin group               Engine (ps)      Top (ps)
+======================  ===============  ===============
+start inputs            +74.5            +84.0
+byte inputs             +146.1           +107.6
+``out_ready``           +104.0           +102.7
+``rst_n``               +60.4            +45.0
+``start_ready``         +105.2           +45.9
+``byte_ready``          +88.9            +65.3
+output word             +94.2            +8.7
+``idle``                +79.0            +127.2
+======================  ===============  ===============
+
+Both sides of every input group had room, so the inputs keep 25%. The outputs
+leave the engine straight from registers, and the top's out slices had the
+least slack of any group, so the outputs' outside share rose to 45%. With the
+engine reset register, ``rst_n`` loads only that register next to the pin, so
+its share rose to 40%.
+
+=============================  ===========  ===========  ===============================================
+Engine pins                    Top side     Engine       Reason
+=============================  ===========  ===========  ===============================================
+inputs (start, bytes,          25%, 156 ps  469 ps       room on both sides at 25%
+``out_ready``)
+outputs (``start_ready``,      45%, 281 ps  344 ps       driven straight from registers, and the top's
+``byte_ready``, word,                                    out slices had +8.7 ps at 35%
+``idle``, ``scan_out``)
+``rst_n``                      40%, 250 ps  375 ps       loads only the engine's reset register
+scan inputs, ``scan_en``       25%          75%          functional mode, 3 ns each way in shift
+=============================  ===========  ===========  ===============================================
+
+Frame at 625 ps
+^^^^^^^^^^^^^^^
+
+The engine's frame keeps 129.60 x 312.12 um. Its width is fixed by four
+frames across the top's core, and its height by the band of symbol buffers
+and the 44 um logic strip. The first placement at 625 ps placed and routed
+the engine in that frame, at 62% utilization of the core after routing, so
+the frame and the top's outline are unchanged.
