@@ -8,6 +8,9 @@ EQ_LIBS = $(wildcard $(LIB_DIR)/SS/*_RVT_*.lib $(LIB_DIR)/SS/*_LVT_*.lib $(LIB_D
 # four-state simulation from an unknown start: no control output unknown after each reset
 RESET_CHECK = poppy sim $(QUAD_RTL) sim/macros/*.v sim/cells/*.v tests/reset_x_tb.sv --top reset_x_tb --seed 1
 
+# the quad's bench in the simulator, for the project's own checks of the RTL
+BENCH_SIM = poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) $(addprefix -D,$(BENCH_DEFINES))
+
 # scan shift through the stitched chains of a gate netlist, from X with the kit's cell models
 # (paths and checks off); the check appends its bench and a copy of the netlist
 SCAN_SHIFT_MODELS = $(foreach file,$(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM)/verilog/stdcell/empty.v,-v $(file))
