@@ -60,6 +60,7 @@ CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_2
 # the engine partition and the four-engine top
 include flow/engine/engine.mk
 include flow/quad/quad.mk
+include tests/checks.mk
 
 # cells and registers by unit of the engine's synthesized netlist
 unit-counts: $(ENGINE_BUILD)/synth.v
@@ -118,13 +119,15 @@ picture-levels: $(ENGINE_BUILD)/final.def $(QUAD_BUILD)/final.gds flow/picture.t
 	    --layers $(PLATFORM)/KLayout/asap7.lyp --width 800 --out doc/images/bse_quad_layout.png
 	@test -s doc/images/bse_engine_layout.png && test -s doc/images/bse_quad_layout.png
 
-# what every landing runs: model, builder unit test, macro pins, reset check, then the quad's bench
-# with coverage and mutants beside both levels' flows at full size through detailed routing
+# what every landing runs: model, builder unit test, macro pins, reset check, the admission assertion
+# against release 2.0's rule, then the quad's bench with coverage and mutants beside both levels' flows
+# at full size through detailed routing
 ci:
 	python3 -m unittest discover -s model
 	$(MAKE) unit-builder
 	python3 scripts/check_macro_pins.py
 	$(MAKE) reset-check
+	$(MAKE) assertion-check
 	$(MAKE) lib
 	$(MAKE) -j 2 --output-sync=recurse ci-function ci-levels
 

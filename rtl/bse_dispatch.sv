@@ -405,4 +405,52 @@ module bse_dispatch #(
     end
   end
 
+  // assertions
+  // a beat in the buffer is the first of its packet when the beat ahead of it ended a packet or was a
+  // configuration, and the oldest one is a first beat when the dispatcher holds no beat of an open packet
+  function automatic logic ends_packet(input logic [65:0] beat, input logic first);
+    return beat[64] || (first && beat[65]);
+  endfunction
+
+  function automatic logic takes_entry(input logic [65:0] beat, input logic first);
+    return first && (!beat[65] || (beat[ENGINES-1:0] & BUILT_ENGINES) == '0);
+  endfunction
+
+  function automatic logic [2:0] entries_ahead(input logic oldest_first,
+                                               input logic in_slice, input logic [65:0] slice_word,
+                                               input logic in_skid, input logic [65:0] skid_word,
+                                               input logic in_pin, input logic [65:0] pin_word);
+    logic after_slice;
+    logic after_skid;
+    after_slice = (in_slice && ends_packet(slice_word, oldest_first)) || (!in_slice && oldest_first);
+    after_skid  = (in_skid && ends_packet(skid_word, after_slice)) || (!in_skid && after_slice);
+    return 3'(in_slice && takes_entry(slice_word, oldest_first)) + 3'(in_skid && takes_entry(skid_word, after_slice))
+           + 3'(in_pin && takes_entry(pin_word, after_skid));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(input_accept && expect_header)
+              || {1'b0, order_count}
+                 + 5'(entries_ahead(state == DISPATCH_IDLE
+                                    || (state == DISPATCH_STREAM && (padding || (beat_valid && beat_last))),
+                                    slice_valid, slice_beat, skid_valid, skid_beat, pin_valid, pin_beat))
+                 < 5'd8)
+        else $error("first beat accepted without a free order-queue entry (%0d entries in the queue)", order_count);
+
+      assert (!(pin_load && pin_valid && !pin_leave))
+        else $error("pin register loaded while full");
+      assert (!(slice_load && slice_valid && !slice_take))
+        else $error("slice loaded while full");
+      assert (!(skid_load && skid_valid && !skid_leave))
+        else $error("skid register loaded while full");
+
+      assert (!(state == DISPATCH_IDLE && slice_valid && !slice_user && !slice_last) || header_start)
+        else $error("block header waiting in the slice");
+
+      assert (!order_valid || head_entry == order_entry[order_head])
+        else $error("order-queue head register differs from order_entry[order_head]");
+    end
+  end
+
 endmodule

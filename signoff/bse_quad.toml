@@ -93,6 +93,13 @@ reason = "asynchronous reset inputs, held inactive by the tester while the chain
 patch = "tests/faults/hold_block4.patch"
 fails = "bench"
 
+# a room flag without the handshake of its own cycle misses the beat accepted as it is formed, so a
+# waiting configuration or header-only beat can take an entry that is already spoken for; the
+# queue_full run fails on it
+[[fault]]
+patch = "tests/faults/room_without_ready.patch"
+fails = "bench"
+
 # the committed abstract and models against the ones just built
 [[rebuilt]]
 committed = "views/bse_quad.lef"
