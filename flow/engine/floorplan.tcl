@@ -176,6 +176,23 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl
 
+# the router may drop a pin's access via onto the M5 track just inside the memory's pin edge, whose M4
+# landing then comes within 24 nm of the memory's own supply bar (three markers at count memory 3 at
+# 625 ps), so M5 is closed over that strip and the access via stands on the track outside the edge
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach name $small_row {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R180"} {
+        set strip_right [expr {[$box xMax] - round(0.030 * $dbu)}]
+        set strip_left [expr {[$box xMax] - round(0.250 * $dbu)}]
+    } else {
+        set strip_left [expr {[$box xMin] + round(0.030 * $dbu)}]
+        set strip_right [expr {[$box xMin] + round(0.250 * $dbu)}]
+    }
+    odb::dbObstruction_create $block $m5 $strip_left [$box yMin] $strip_right [$box yMax]
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $flow_dir/scan.tcl
