@@ -260,6 +260,64 @@ their plusargs (``test=NAME``).
        select path, and the new bits join after the word's multiplexer.
      - The margin table's classes "order queue head to the status word" and
        "top registers, flop to flop" against 2.0's (run 045)
+   * - S1
+     - A pin register ahead of the slice and skid, with ready kept high while
+       the skid is empty. With data offered every cycle, a beat accepted in
+       the cycle in which ready falls finds both places full, and a header
+       can be accepted while a header-only beat in the pin register takes
+       the eighth queue entry.
+     - high
+     - A three-place input buffer (pin register, slice, skid). The registered
+       ``s_axis_tready`` rises only where at most one place stays full after
+       the edge, and ``start_possible`` and the admission count the pin
+       register.
+     - The locked workload and burst runs; the dispatcher's assertions that
+       no place is loaded while full and that no block header waits in the
+       slice, in every bench run, each seen to fail on a one-line fault of
+       the buffer (run 052)
+   * - S2
+     - The locked ``queue_full`` case with the free-entry term registered a
+       cycle ahead: the flag reads 7 entries and stays set, so beat 25 is
+       accepted with the queue full.
+     - high
+     - The room flag counts the handshake of its own cycle:
+       ``order_count + pin + slice_valid + skid_valid + s_axis_tready < 8``.
+     - The locked ``queue_full`` run; the assertion on a first beat accepted
+       without a free entry, seen to fail on release 2.0's admission
+       (``make assertion-check``, run 052); the room flag without its
+       handshake term planted as a sign-off fault (``faults``)
+   * - S3
+     - The top's reset register to the engine's ``rst_n`` keeps about 0 ps
+       at 625 ps, because the engine's pin drives its whole reset tree. The
+       slice-to-pin classes keep about 7 to 9 ps.
+     - medium
+     - A second reset register inside the engine drives its units, and
+       ``idle`` is held low while it is asserted. The engine's pin budgets
+       are derived again at 625 ps (specification, Engine port budgets).
+     - The margin table's rows for the reset register to ``rst_n``, the
+       engine's reset register onward and the slice-to-pin classes at both
+       levels and flat, and the flat timing run (runs 054 and 055)
+   * - S4
+     - Thin paths behind the named fixes: an out slice's ``skid_valid``
+       steering 65 bits, ``order_full`` in the header start and the slice's
+       take, and the engine's worst path, in no named class.
+     - medium
+     - The out slice's select is copied once per 17 bits, a registered full
+       flag replaces ``order_full``, and the engine's worst path is named
+       from its first placement at 625 ps.
+     - ``make margin-table`` with the ten worst paths of each class at both
+       levels and flat (run 055), beside 2.1's
+   * - S5
+     - A head register loaded only as the queue advances: after reset a
+       header-only entry pushed into the empty queue leaves the head register
+       at its reset value, and the arbiter waits for engine 0.
+     - medium
+     - The head register is loaded from the pushed entry when the queue is
+       empty or its one entry pops in the same cycle, and from the next slot
+       on any other pop. ``order_valid`` is its own valid bit.
+     - The locked ``header_alone``, ``headers`` and ``headers_busy`` runs;
+       the assertion that the head register equals the queue's head entry,
+       seen to fail on a head register that reloads the old slot (run 052)
 
 The same reading worked four cases through the change without a fault. The
 worst 32 KiB block stays inside the block budget (the rows add up to
