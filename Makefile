@@ -68,7 +68,7 @@ unit-counts: $(ENGINE_BUILD)/synth.v
 	    --lib $(wildcard $(LIB_DIR)/SS/*.lib) $(MACRO_LIBS)
 	@cat $(ENGINE_BUILD)/unit_counts.rst
 
-# worst setup (SS) and hold (FF) slack of each path class of the four-engine derivative at the engine,
+# the ten worst setup (SS) and hold (FF) paths of each path class of the four-engine derivative at the engine,
 # at the top on the engine's model and flat, from sign-off's netlists and parasitics, one level, mode
 # and corner a session, two sessions at a time; a failed session or a missing class fails the table
 MARGIN_DIR ?= $(QUAD_BUILD)/margins
@@ -76,16 +76,19 @@ MARGIN_THREADS := 4
 MARGIN_SESSIONS := $(foreach level,engine top flat,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
 MARGIN_SIGNOFF := build/signoff
 MARGIN_TOP ?= bse_quad
+# an earlier table to set beside this one, such as runs/margins_2.1.tsv
+MARGIN_COMPARE ?=
 MARGIN_SETTINGS = MARGIN_DIR=$(MARGIN_DIR) MARGIN_MODE=$(word 1,$(subst _, ,$*)) MARGIN_CORNER=$(word 2,$(subst _, ,$*))
 
 .PHONY: margin-table
 margin-table:
 	@mkdir -p $(MARGIN_DIR)
-	@rm -f $(MARGIN_DIR)/*.tsv $(MARGIN_DIR)/margins.txt
+	@rm -f $(MARGIN_DIR)/*.tsv $(MARGIN_DIR)/margins.txt $(MARGIN_DIR)/margins_paths.txt
 	@status=0; \
 	$(MAKE) -k -j 2 --no-print-directory $(addprefix margin-,$(MARGIN_SESSIONS)) || status=1; \
-	python3 scripts/margin_table.py $(MARGIN_DIR) --out $(MARGIN_DIR)/margins.txt \
-	    --signoff engine $(MARGIN_SIGNOFF)/bse_engine/report.json --signoff top $(MARGIN_SIGNOFF)/$(MARGIN_TOP)/report.json || status=1; \
+	python3 scripts/margin_table.py $(MARGIN_DIR) --out $(MARGIN_DIR)/margins.txt --paths $(MARGIN_DIR)/margins_paths.txt \
+	    --signoff engine $(MARGIN_SIGNOFF)/bse_engine/report.json --signoff top $(MARGIN_SIGNOFF)/$(MARGIN_TOP)/report.json \
+	    $(if $(MARGIN_COMPARE),--compare $(MARGIN_COMPARE)) || status=1; \
 	exit $$status
 
 margin-engine_%: FORCE

@@ -8,41 +8,60 @@ proc objects {kind patterns} {
     return $found
 }
 
-# worst path of a class, as a row and a full report in the log; a class that matches no path fails the session
+# the ten worst endpoints of a class as ranked rows, and the full report of the worst in the log; a
+# class that matches no path fails the session
 proc path_class {label checks args} {
     global level mode corner check side rows
     if {$check ni $checks} return
     puts "# $label, $level $mode $corner $check"
-    set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
         error "class '$label' matches no $check path at $level in $mode at $corner"
     }
-    set worst [lindex $ends 0]
+
+    # each path group gives its own worst path to an endpoint, so an endpoint in two groups keeps its worse one
+    set by_endpoint {}
     foreach end $ends {
-        if {[get_property $end slack] < [get_property $worst slack]} {
-            set worst $end
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set slack [get_property $end slack]
+        if {![dict exists $by_endpoint $endpoint] || $slack < [lindex [dict get $by_endpoint $endpoint] 0]} {
+            dict set by_endpoint $endpoint [list $slack $endpoint $end]
         }
     }
-    # crossings are timed against their set_max_delay bound, not a clock period
-    if {[string match crossing* $label] && ![$worst is_path_delay]} {
-        error "class '$label' is not bounded by set_max_delay"
+    set ranked [lrange [lsort -real -index 0 [dict values $by_endpoint]] 0 9]
+
+    set lines {}
+    set rank 0
+    foreach entry $ranked {
+        lassign $entry slack endpoint end
+        # crossings are timed against their set_max_delay bound, not a clock period
+        if {[string match crossing* $label] && ![$end is_path_delay]} {
+            error "class '$label' is not bounded by set_max_delay at $endpoint"
+        }
+        set startpoint [get_full_name [get_property $end startpoint]]
+        incr rank
+        lappend lines [join [list row $level $label $mode $corner $check $rank [format %.2f $slack] $endpoint $startpoint] \t]
     }
-    set slack [format %.2f [get_property $worst slack]]
-    set endpoint [get_full_name [get_property $worst endpoint]]
-    set startpoint [get_full_name [get_property $worst startpoint]]
     set options $args
-    dict set options -to [get_property $worst endpoint]
+    dict set options -to [get_property [lindex $ranked 0 2] endpoint]
 
     # the report goes to the session's log, because sta leaves with_output_to_variable empty for
-    # report_checks; the path ends found above are freed by it, so nothing reads them afterwards
+    # report_checks; the path ends found above are freed by it, so only the rows' text outlives it
     report_checks -path_delay $side {*}$options -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 2
     flush stdout
-    puts $rows [join [list row $level $label $mode $corner $check $slack $endpoint $startpoint] \t]
+    foreach line $lines {
+        puts $rows $line
+    }
 }
 
 # the engine's own paths; prefix is empty in the engine, the instance path in a flat top
 proc engine_classes {prefix} {
     set engine ${prefix}u_
+
+    # reset register to the units
+    path_class "engine reset register" {setup hold} \
+        -from [objects cells ${prefix}unit_rst_n*] -to [objects cells ${engine}*]
+
     path_class "mtf list to list" {setup hold} \
         -from [objects cells ${engine}mtf.list*] -to [objects pins ${engine}mtf.list*/D]
     path_class "mtf list to match" {setup hold} \
@@ -98,7 +117,9 @@ file mkdir $out_dir
 set lib_corners [list $corner]
 source $engine_flow_dir/setup.tcl
 
-set design $build_dir/final.odb
+# the layout that sign-off extracted, beside its parasitics, because the build's own database may have
+# moved on since and would then no longer match them
+set design [file join [file dirname $::env(MARGIN_PARASITICS)] layout final.def]
 set spef [file join $::env(MARGIN_PARASITICS) $corner.spef]
 set sdc constraints/engine_$mode.sdc
 foreach file [list $design $spef $sdc] {
@@ -106,7 +127,7 @@ foreach file [list $design $spef $sdc] {
         error "missing input: $file"
     }
 }
-read_db $design
+read_def $design
 read_spef $spef
 
 # an unannotated driver counts only where its net has a load

@@ -20,13 +20,14 @@ proc need {files} {
     }
 }
 
-# top: the routed layout with the engine as its Liberty model of the corner
+# top: the routed layout that sign-off extracted, with the engine as its Liberty model of the corner
 if {$level eq "top"} {
     set lib_corners [list $corner]
     source [file join [file dirname [file normalize [info script]]] setup.tcl]
+    set design [file join [file dirname $parasitics] layout final.def]
     set spef $parasitics/$corner.spef
-    need [list $build_dir/final.odb $spef $sdc]
-    read_db $build_dir/final.odb
+    need [list $design $spef $sdc]
+    read_def $design
     read_spef $spef
     set spefs [list $spef]
 }
@@ -128,15 +129,23 @@ proc into_engines {names} {
 }
 
 # the top's own edge-triggered registers, none inside an engine
+# the timer takes each engine's model for a register at the top, so the models are left out by name and
+# their pins stay with the engine pin classes, as they do flat
+set engine_names {}
+foreach engine $engines {
+    lappend engine_names [get_full_name $engine]
+}
 set top_registers {}
 foreach cell [all_registers -edge_triggered -cells] {
-    if {[string first / [get_full_name $cell]] < 0} {
+    set name [get_full_name $cell]
+    if {[string first / $name] < 0 && $name ni $engine_names} {
         lappend top_registers $cell
     }
 }
 set top_register_inputs {}
 foreach pin [all_registers -edge_triggered -data_pins] {
-    if {[llength [split [get_full_name $pin] /]] == 2} {
+    set path [split [get_full_name $pin] /]
+    if {[llength $path] == 2 && [lindex $path 0] ni $engine_names} {
         lappend top_register_inputs $pin
     }
 }
@@ -165,8 +174,10 @@ if {$mode eq "func"} {
     path_class "out slices to arbiter" {setup hold} \
         -from [objects cells g_engine*.u_out_slice.*] -to [objects pins u_arbiter.*/D]
     path_class "arbiter to fifo" {setup hold} -from [objects cells u_arbiter.*] -to [objects pins u_fifo.*/D]
+    # the head register feeds the status word, and the read pointer order_head only picks its next entry
     path_class "order head to status word" {setup hold} \
-        -from [objects cells u_dispatch.order_head*] -to [objects pins {u_arbiter.main_word*/D u_arbiter.skid_word*/D}]
+        -from [objects cells {u_dispatch.head_entry* u_dispatch.head_valid*}] \
+        -to [objects pins {u_arbiter.main_word*/D u_arbiter.skid_word*/D}]
     path_class "top registers" {setup hold} -from $top_registers -to $top_register_inputs
     path_class "reset release" {setup hold} \
         -from [objects cells {u_core_reset_sync.* u_core_reset_stage.* u_out_reset_sync.* u_out_reset_stage.*}]
