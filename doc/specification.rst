@@ -494,7 +494,10 @@ The seven small memories stand in one row 10.8 um under the band, as facing
 pairs around 9 um channels (codes and workspace, then the count memories two
 by two) with the lengths memory last. Each is moved east until its pin column
 lies between the M3 and M5 tracks, because a pin column on either layer's
-tracks made the router's access break the M4 spacing rules. The engine's
+tracks made the router's access break the M4 spacing rules. M5 is also
+closed over a 0.22 um strip inside each small memory's pin edge, because the
+router otherwise dropped an access via on the M5 track just inside that edge,
+whose M4 landing came within 24 nm of the memory's own supply bar. The engine's
 logic and its boundary registers fill the 44 um strip below the codes memory,
 and all engine pins are on its south edge on M5.
 
@@ -511,7 +514,8 @@ Power grid
 Layer         Shapes                              Level      Use
 ============  ==================================  =========  =============================
 M1, M2        rails on every row                  both       cells
-M5            0.12 um straps, 5.4 um pitch        both       rails
+M5            0.12 um straps, 2.7 um pitch        engine     rails
+M5            0.12 um straps, 5.4 um pitch        top        rails
 M5            0.12 um straps, 1.08 um pitch       engine     over each memory, its M4 bars
 M6            0.288 um straps, 5.4 um pitch       both
 M7            0.544 um straps, 10.8 um pitch      both       the engine's supply pins
@@ -519,7 +523,11 @@ M8, M9        1.2 um straps, 5.4 um pitch         top        M9 shapes are the p
 ============  ==================================  =========  =============================
 
 The memories draw most of an engine's power, and a count memory is only 8.4
-um wide, so each memory has its own dense M5 straps. For IR analysis each
+um wide, so each memory has its own dense M5 straps. The rows in the 9 um
+channels between the small memories reach only the core straps that cross
+them, so the engine's M5 straps stand every 2.7 um, half the top's pitch. At
+5.4 um the channel beside count memory 3 dropped 1.39% on VSS, against 0.87%
+at 2.7 um (runs 051 and 054). For IR analysis each
 memory's Liberty power is raised by 2.9 mW for a ``fakeram7_2048x39``, 1.8 mW
 for a ``fakeregfile_128x64`` and 1.4 mW for any other macro. These are the
 figures at 1.4 GHz (2.5, 1.5 and 1.2 mW) scaled by 1.6 / 1.4 and rounded up.
