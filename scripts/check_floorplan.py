@@ -149,7 +149,7 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", default="flow/setup.tcl")
+    parser.add_argument("--setup", required=True)
     parser.add_argument("--log", help="floorplan log with the utilization as sized")
     parser.add_argument("--lef", nargs="*", default=None)
     args = parser.parse_args()

@@ -724,7 +724,7 @@ def main():
 
     command = commands.add_parser("utilization", help="standard-cell utilization of the core")
     command.add_argument("--def", dest="def_file", default="build/bse/final.def")
-    command.add_argument("--setup", default="flow/setup.tcl")
+    command.add_argument("--setup", required=True)
     command.add_argument("--lef", nargs="*", default=None)
     command.set_defaults(run=check_utilization)
 
