@@ -51,3 +51,16 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 044,c63f7d6 (clean checkout of 040 to 042),quad ECO,sign-off (routed),0.0,0.0,5.8,0 over reserve / 0 over capacity,0,9780,,bse_quad_eco: make signoff-eco with --record: SIGNOFF PASS with 32 passed; frozen 7 of 7; cells added 70 removed 4 nets rerouted 147; mutants 28 of 30 and 20 of 20; levels on 041; power 353.18 mW; drop sums 2.40% and 1.72%; flat timing hold +3.6 ps; scan shift and proof pass; 2864 s
 045,1878b65 (parasitics of 042 and 044),quad ECO,margin table,0.0,0.0,3.6,,,,,make margin-table for 2.1 and 2.0: s_axis inputs +19.4 ps top (2.0 +20.1) and +32.9 ps flat; top flop to flop +53.5 ps (2.0 +75.2) at order_count[3] to slice_beat[27]; order queue head to the status word +70.2 ps (2.0 +100.1)
 046,1878b65 (clean checkout),quad ECO,sign-off --release,0.0,0.0,5.8,0 over reserve / 0 over capacity,0,9780,,bse_quad_eco release: SIGNOFF PASS with 33 passed; record 18 of 18; rebuilt 4 of 4; levels goals and faults pass; 2384 s
+047,d27e02f (work tree under build/release),all released,make release-signoff,,,,,,,,make signoff of the released commit from nothing: SIGNOFF PASS bse 29 passed; bse_engine 29; bse_quad 31; bse_quad_eco 32; rebuilt 4 of 4 at each; own checks pass; 11498 s on eight cores
+048a,2b8975b,engine,routed (flow only),0.0,0.0,6.8,,3,39161,24103,2.1's RTL at 625 ps: placed +11.4 ps (emitter group_base[0] to group_base[13]); routed +15.0 ps; 3 router markers at count memory 3
+048b,2b8975b,quad,routed (flow only),0.0,0.0,10.5,,0,9780,,2.1's RTL at 625 ps: flop to flop +8.7 ps (out slice skid_data from the engine pins); s_axis +15.0 ps (slice_origin_error); 0 ps at a borrowing lockup latch
+049,working tree before 4e91ebb,quad,bench and mutants (RTL),,,,,,10403,,3.0's RTL: lock design bench pass 16 of 16; block 225073 turnaround 225069 in flight 5; mutants 29 of 30 and 19 of 20
+050,4e91ebb,both,routed (flow only),0.0,0.0,10.1,,3,38338,23942,first pass: engine placed +16.0 and routed +19.7 ps with 3 markers; top placed -190.1 ps at scan_out[14] before the second repair and +15.8 ps after; top routed with 0 markers
+051,4e91ebb (clean work tree),engine,sign-off (routed),0.0,0.0,9.8,,3,38338,23942,SIGNOFF FAIL 24 passed; routing (3 markers at count memory 3) ir (VSS 1.39% of 1.2) rebuilt record; setup +24.0 ps SS; 99.2 mW; mutants 28 of 30 and 18 of 20
+052,d5bec94,quad,assertions and faults,,,,,,,,four dispatcher assertions each seen to fail once; make assertion-check fails release 2.0's admission at 20.97 ns; room flag without s_axis_tready caught by the bench
+053,d5bec94 (layouts of 050),quad,sign-off (routed),0.0,0.0,10.6,,0,10403,,SIGNOFF FAIL 29 passed; rebuilt levels record; setup 0 ps at a borrowing latch; mutants 29 of 30 and 19 of 20; faults 2 of 2; flat timing setup 0 ps (latch) hold +9.8 ps; own checks pass; engines counted without power (8.6 mW)
+054,d5bec94 work tree with the changes of a1b7822,engine,sign-off routing and ir,,,,,0,,,M5 closed over the small memories' pin strips and M5 straps every 2.7 um: 0 router markers; drop 0.96% VDD and 0.87% VSS
+055,a1b7822 (views of 92ac3ab),engine,sign-off (routed),0.0,0.0,9.9,,0,38338,24103,make signoff-engine with --record: SIGNOFF PASS bse_engine 28 passed (record recording); setup +29.1 ps SS; hold +9.9 ps FF; drop 0.96% VDD and 0.87% VSS of 1.2%; 99.24 mW; mutants 28 of 30 and 18 of 20 (survivors 2 and 27); rebuilt 4 of 4; engine check and proof pass; 3233 s
+056,cc78c4f (parasitics of 051 and 053),quad,margin table,0.0,0.0,9.8,,,,,make margin-table with the ten worst endpoints of each class beside 2.1's: s_axis +68.5 ps top (2.1 +19.4); slices into the engine pins +36.7 ps at the engine; reset register to rst_n +144.7 ps; engine worst +24.0 ps at u_builder.code_next; whole-design figures equal sign-off's; 560 s
+057,a1b7822 (views of 92ac3ab),quad,sign-off (routed),0.0,0.0,10.3,,0,10322,,make signoff-quad with --record: SIGNOFF PASS bse_quad 31 passed (record recording); levels on run 055; 405.6 mW with each engine at 99.24 mW; drop 1.76% VDD and 0.90% VSS of 1.8%; sums 2.72% and 1.78%; flat timing setup 0 ps (latch) hold +9.9 ps; mutants 29 of 30 and 19 of 20 (survivors 5 and 104); faults 2 of 2; scan shift and proof pass; 3645 s
+058,92ac3ab (clean clone),both,CI (.ci/run),,,,,,,,make ci from a clean clone with an empty HOME beside run 055: passed in 1480 s; quad bench coverage and mutants; both levels routed with routing and slack clean; early runs; own checks; scan shift; both proofs
