@@ -296,7 +296,7 @@ their plusargs (``test=NAME``).
        are derived again at 625 ps (specification, Engine port budgets).
      - The margin table's rows for the reset register to ``rst_n``, the
        engine's reset register onward and the slice-to-pin classes at both
-       levels and flat, and the flat timing run (runs 054 and 055)
+       levels and flat, and the flat timing run (runs 053 and 056)
    * - S4
      - Thin paths behind the named fixes: an out slice's ``skid_valid``
        steering 65 bits, ``order_full`` in the header start and the slice's
@@ -306,7 +306,7 @@ their plusargs (``test=NAME``).
        flag replaces ``order_full``, and the engine's worst path is named
        from its first placement at 625 ps.
      - ``make margin-table`` with the ten worst paths of each class at both
-       levels and flat (run 055), beside 2.1's
+       levels and flat (run 056), beside 2.1's
    * - S5
      - A head register loaded only as the queue advances: after reset a
        header-only entry pushed into the empty queue leaves the head register
