@@ -46,10 +46,13 @@ checks it out into a work tree under `build/release/` and runs its own
 
 ## Release 3.0: targets and first-pass results
 
-Figures are from the first full pass at 625 ps (runs 050 to 055, layouts of
-commit 4e91ebb, which the later commits before the freeze leave unchanged
-but for assertions that synthesis ignores). The record is
-`runs/047-speed-grade-first-pass.rst`.
+Figures are from the first full pass at 625 ps. Runs 055 and 057 signed off
+the layouts of commit a1b7822 (the frozen RTL and frame) with the views
+committed at 92ac3ab; runs 050, 051 and 053 are the earlier layouts of
+4e91ebb, whose engine had the grid and pin-strip faults that a1b7822 fixed,
+and run 056 is the margin table on their parasitics. The record is
+`runs/047-speed-grade-first-pass.rst`, and these figures come from commit
+60d3ef9's run table.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
