@@ -43,3 +43,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
 
+
+[[goal]]
+figure = "die_area_um2"           # frame frozen with release 3.0's RTL: die 129.60 x 312.12 um, as in 2.x
+min = 40450
+max = 40452
