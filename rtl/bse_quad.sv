@@ -193,6 +193,16 @@ module bse_quad (
       .out_data  (engine_start_fields[engine])
     );
 
+    // the dispatcher never sends a start to an engine whose last one still waits in this slice, so its
+    // skid entry stays empty
+    always_ff @(posedge core_clk) begin
+      if (core_logic_rst_n) begin
+        assert (!(start_valid[engine] && start_ready[engine] && engine_start_valid[engine]
+                  && !engine_start_ready[engine]))
+          else $error("start slice's skid entry loaded (engine %0d)", engine);
+      end
+    end
+
     bse_slice #(.WIDTH(10)) u_byte_slice (
       .clk       (core_clk),
       .rst_n     (core_logic_rst_n),

@@ -95,9 +95,21 @@ fails = "bench"
 
 # a room flag without the handshake of its own cycle misses the beat accepted as it is formed, so a
 # waiting configuration or header-only beat can take an entry that is already spoken for; the
-# queue_full run fails on it
+# edges run with the headers_busy phase fails on it
 [[fault]]
 patch = "tests/faults/room_without_ready.patch"
+fails = "bench"
+
+# an input buffer whose ready rises with two places still full takes a beat it has no place for, so
+# the pin register is loaded while full; every bench run fails on it, first on the assertion
+[[fault]]
+patch = "tests/faults/buffer_room_3.patch"
+fails = "bench"
+
+# a head register that reloads the popped slot hands the arbiter a stale entry; every bench run fails
+# on it, first on the assertion
+[[fault]]
+patch = "tests/faults/stale_head.patch"
 fails = "bench"
 
 # the committed abstract and models against the ones just built

@@ -6,35 +6,52 @@ BENCH_SOURCES = $(call quad_design," ".join(design["files"] + design["bench"]["f
 BENCH_PERIOD = $(call quad_design,design["clocks"][0]["period_ns"])
 BENCH_MODELS = $(abspath $(wildcard sim/macros/*.v sim/cells/*.v))
 
-# admission assertion against release 2.0's rule
-# the copy runs the queue_full case as it is, which must pass, and again with 2.0's admission patched
-# in, which must fail on the assertion and not only on the testbench's own check
+# assertions against planted faults
+# each case runs its test on a copy as it is, which must pass, and again with its fault patched in,
+# which must fail on the assertion and not only on the testbench's own check
 ASSERTION_DIR := build/assertion_check
-ASSERTION_RUN := +test=queue_full
-ASSERTION_MESSAGE := first beat accepted without a free order-queue entry
+
+# release 2.0's admission rule, caught by the free-entry assertion
+ADMISSION_PATCH := tests/faults/admission_2.0.patch
+ADMISSION_RUN := +test=queue_full
+ADMISSION_MESSAGE := first beat accepted without a free order-queue entry
+
+# a second start to an engine with one waiting, caught by the start slice's skid assertion; the
+# testbench itself passes the edges run with this fault
+SECOND_START_PATCH := tests/faults/second_start.patch
+SECOND_START_RUN := +test=edges
+SECOND_START_MESSAGE := start slice's skid entry loaded
+
+# case name, patch, run, message
+define assertion_case
+	rm -rf $(ASSERTION_DIR)/$(1)
+	mkdir -p $(ASSERTION_DIR)/$(1)/src
+	cp -r rtl tb tests $(ASSERTION_DIR)/$(1)/src
+
+	@status=0; \
+	( cd $(ASSERTION_DIR)/$(1)/src && $(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_MODELS) $(3) +period_ns=$(BENCH_PERIOD) ) \
+	    > $(ASSERTION_DIR)/$(1)/unpatched.log 2>&1 || status=1; \
+	if [ $$status != 0 ] || [ "$$(tail -1 $(ASSERTION_DIR)/$(1)/unpatched.log)" != "BENCH PASS" ]; then \
+	    tail -5 $(ASSERTION_DIR)/$(1)/unpatched.log; \
+	    echo "assertion check $(1): the unpatched run fails (see $(ASSERTION_DIR)/$(1)/unpatched.log)"; exit 1; \
+	fi
+	@echo "assertion check $(1): the unpatched run passes"
+
+	patch -d $(ASSERTION_DIR)/$(1)/src -p1 --fuzz=0 < $(2)
+	@status=0; \
+	( cd $(ASSERTION_DIR)/$(1)/src && $(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_MODELS) $(3) +period_ns=$(BENCH_PERIOD) ) \
+	    > $(ASSERTION_DIR)/$(1)/patched.log 2>&1 || status=1; \
+	if [ $$status = 0 ] || ! grep -q "$(4)" $(ASSERTION_DIR)/$(1)/patched.log; then \
+	    tail -5 $(ASSERTION_DIR)/$(1)/patched.log; \
+	    echo "assertion check $(1): $(2) is not caught by the assertion (see $(ASSERTION_DIR)/$(1)/patched.log)"; exit 1; \
+	fi
+	@grep -m 1 -A 1 "$(4)" $(ASSERTION_DIR)/$(1)/patched.log
+	@echo "assertion check $(1): $(2) fails the run on the assertion"
+endef
 
 .PHONY: assertion-check
 assertion-check:
 	rm -rf $(ASSERTION_DIR)
-	mkdir -p $(ASSERTION_DIR)/src
-	cp -r rtl tb tests $(ASSERTION_DIR)/src
+	$(call assertion_case,admission,$(ADMISSION_PATCH),$(ADMISSION_RUN),$(ADMISSION_MESSAGE))
+	$(call assertion_case,second_start,$(SECOND_START_PATCH),$(SECOND_START_RUN),$(SECOND_START_MESSAGE))
 
-	@status=0; \
-	( cd $(ASSERTION_DIR)/src && $(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_MODELS) $(ASSERTION_RUN) +period_ns=$(BENCH_PERIOD) ) \
-	    > $(ASSERTION_DIR)/unpatched.log 2>&1 || status=1; \
-	if [ $$status != 0 ] || [ "$$(tail -1 $(ASSERTION_DIR)/unpatched.log)" != "BENCH PASS" ]; then \
-	    tail -5 $(ASSERTION_DIR)/unpatched.log; \
-	    echo "assertion check: the unpatched queue_full run fails (see $(ASSERTION_DIR)/unpatched.log)"; exit 1; \
-	fi
-	@echo "assertion check: the unpatched queue_full run passes"
-
-	patch -d $(ASSERTION_DIR)/src -p1 --fuzz=0 < tests/faults/admission_2.0.patch
-	@status=0; \
-	( cd $(ASSERTION_DIR)/src && $(BENCH_SIM) $(BENCH_SOURCES) $(BENCH_MODELS) $(ASSERTION_RUN) +period_ns=$(BENCH_PERIOD) ) \
-	    > $(ASSERTION_DIR)/patched.log 2>&1 || status=1; \
-	if [ $$status = 0 ] || ! grep -q "$(ASSERTION_MESSAGE)" $(ASSERTION_DIR)/patched.log; then \
-	    tail -5 $(ASSERTION_DIR)/patched.log; \
-	    echo "assertion check: release 2.0's admission is not caught by the assertion (see $(ASSERTION_DIR)/patched.log)"; exit 1; \
-	fi
-	@grep -m 1 -A 1 "$(ASSERTION_MESSAGE)" $(ASSERTION_DIR)/patched.log
-	@echo "assertion check: release 2.0's admission fails the queue_full run on the assertion"
