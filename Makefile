@@ -149,6 +149,7 @@ ci-levels:
 	signoff run signoff/bse_quad.toml --only routing,slack --out build/signoff/quad_route -j 2
 	$(MAKE) quad-early
 	$(MAKE) quad-check
+	$(MAKE) spares-check-fault
 	$(MAKE) quad-scan-check
 	$(MAKE) quad-equivalence
 
@@ -181,7 +182,7 @@ signoff-quad: quad-gds quad-views
 	$(MAKE) quad-equivalence || status=1; \
 	exit $$status
 
-# the quad's targets across its levels: memories, flat-equivalent utilization, pin order and sides, chains
+# the quad's targets across its levels: memories, flat-equivalent utilization, pin order and sides, spares, chains
 QUAD_UTILIZATION := 0.545
 quad-check: $(QUAD_BUILD)/final.def $(ENGINE_BUILD)/final.def
 	@status=0; \
@@ -189,6 +190,8 @@ quad-check: $(QUAD_BUILD)/final.def $(ENGINE_BUILD)/final.def
 	python3 scripts/check_levels.py utilization --top-def $(QUAD_BUILD)/final.def --engine-def $(ENGINE_BUILD)/final.def \
 	    --expect $(QUAD_UTILIZATION) --lef $(CELL_LEFS) $(MACRO_LEFS) $(ENGINE_VIEWS)/bse_engine.lef || status=1; \
 	python3 scripts/check_levels.py pins --def $(QUAD_BUILD)/final.def || status=1; \
+	python3 scripts/check_spares.py --def $(QUAD_BUILD)/final.def --netlist $(QUAD_BUILD)/final.v \
+	    --setup flow/quad/setup.tcl --spares flow/spares.tcl || status=1; \
 	$(MAKE) quad-scan-chains || status=1; \
 	exit $$status
 

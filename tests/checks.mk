@@ -55,3 +55,24 @@ assertion-check:
 	$(call assertion_case,admission,$(ADMISSION_PATCH),$(ADMISSION_RUN),$(ADMISSION_MESSAGE))
 	$(call assertion_case,second_start,$(SECOND_START_PATCH),$(SECOND_START_RUN),$(SECOND_START_MESSAGE))
 
+# the spares check on the top's layout with one group taken out, which must fail on that group's region
+SPARES_FAULT_DIR := build/spares_fault
+SPARES_FAULT_GROUP := spare_5_0
+.PHONY: spares-check-fault
+spares-check-fault: $(QUAD_BUILD)/final.def $(QUAD_BUILD)/final.v
+	@mkdir -p $(SPARES_FAULT_DIR)
+	@removed=$$(awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && index($$0, "- $(SPARES_FAULT_GROUP)_") == 5' $< | wc -l); \
+	if [ "$$removed" = 0 ]; then echo "spares fault: no group $(SPARES_FAULT_GROUP) in $<"; exit 1; fi; \
+	awk -v group='$(SPARES_FAULT_GROUP)_' -v removed=$$removed \
+	    '/^COMPONENTS [0-9]+ ;/ { inside = 1; print "COMPONENTS " $$2 - removed " ;"; next } /^END COMPONENTS/ { inside = 0 } \
+	    inside && index($$0, "- " group) == 5 { next } { print }' \
+	    $< > $(SPARES_FAULT_DIR)/final.def; \
+	echo "spares fault: $$removed cells of $(SPARES_FAULT_GROUP) taken out"
+	@status=0; \
+	python3 scripts/check_spares.py --def $(SPARES_FAULT_DIR)/final.def --netlist $(QUAD_BUILD)/final.v \
+	    --setup flow/quad/setup.tcl --spares flow/spares.tcl > $(SPARES_FAULT_DIR)/check.log 2>&1 || status=1; \
+	if [ $$status = 0 ] || ! grep -q "^FAIL region 5,0 (.*): 0 spare cells" $(SPARES_FAULT_DIR)/check.log; then \
+	    cat $(SPARES_FAULT_DIR)/check.log; echo "spares fault: the check does not fail on the missing group"; exit 1; \
+	fi
+	@grep "^FAIL" $(SPARES_FAULT_DIR)/check.log
+	@echo "spares fault: the check fails on the region without spares"

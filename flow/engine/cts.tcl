@@ -1,7 +1,7 @@
 set lib_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/placed.odb
+read_db $build_dir/spared.odb
 read_constraints
 
 free_scan_enable

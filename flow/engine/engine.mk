@@ -10,7 +10,7 @@ ENGINE_ENV = BSE_TOP=bse_engine BSE_ENGINES= BSE_RTL="$(ENGINE_RTL)" BSE_LIB_DIR
     BSE_SDC=$(ENGINE_SDC) BSE_OUT=$(ENGINE_BUILD) BSE_BUILD=$(ENGINE_BUILD) BSE_NETLIST=$(ENGINE_BUILD)/synth.v \
     BSE_THREADS=$(THREADS)
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-gds engine-views \
+.PHONY: engine-synth engine-floorplan engine-place engine-spares engine-cts engine-grt engine-route engine-final engine-gds engine-views \
     engine-equivalence engine-early engine-check engine-congestion-map engine-trial-views
 
 engine-synth: $(ENGINE_BUILD)/synth.v
@@ -50,9 +50,11 @@ $(ENGINE_BUILD)/$(2).hash: $(ENGINE_BUILD)/$(3).def $(ENGINE_SETUP) flow/engine/
 $(ENGINE_BUILD)/$(2).def: $(ENGINE_BUILD)/$(2).hash
 	$$(ENGINE_ENV) /usr/bin/time -f '$(1): %e s' $$(LAYOUT) flow/engine/$(4).tcl > $(ENGINE_BUILD)/$(2).log 2>&1 \
 	    || (tail -20 $(ENGINE_BUILD)/$(2).log; exit 1)
-	@grep -E '^(wns|tns|worst|Design area|route faults|wiring faults)' $(ENGINE_BUILD)/$(2).log; tail -1 $(ENGINE_BUILD)/$(2).log
+	@grep -E '^(wns|tns|worst|Design area|route faults|wiring faults|spares: [0-9])' $(ENGINE_BUILD)/$(2).log; tail -1 $(ENGINE_BUILD)/$(2).log
 endef
-$(eval $(call engine_stage,cts,cts,placed,cts))
+$(eval $(call engine_stage,spares,spared,placed,spares))
+$(ENGINE_BUILD)/spared.hash: flow/spares.tcl
+$(eval $(call engine_stage,cts,cts,spared,cts))
 $(eval $(call engine_stage,grt,grt,cts,grt))
 $(eval $(call engine_stage,route,routed,grt,route))
 $(eval $(call engine_stage,final,final,routed,eco))
@@ -134,12 +136,14 @@ $(ENGINE_BUILD)/clock_insertion.txt: $(ENGINE_BUILD)/final.def flow/engine/clock
 	    || (tail -20 $(ENGINE_BUILD)/clock_report.log; exit 1)
 	@cat $@
 
-# frame, pins, supply pins and scan chains of the final layout; both checks run and either fails the target
+# frame, pins, supply pins, scan chains and spare groups of the final layout; every check runs and any fails the target
 engine-check: $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.v $(ENGINE_VIEWS)/bse_engine.lef scripts/engine_check.py
 	@status=0; \
 	python3 scripts/engine_check.py frame --def $(ENGINE_BUILD)/final.def --lef $(ENGINE_VIEWS)/bse_engine.lef \
 	    --pins flow/engine/pins.tcl || status=1; \
 	python3 scripts/engine_check.py scan --chains $(ENGINE_BUILD)/scan_chains.txt --netlist $(ENGINE_BUILD)/final.v || status=1; \
+	python3 scripts/check_spares.py --def $(ENGINE_BUILD)/final.def --netlist $(ENGINE_BUILD)/final.v \
+	    --setup flow/engine/setup.tcl --spares flow/spares.tcl || status=1; \
 	exit $$status
 
 # the abstract and the models are also committed under views/, as copies of the built ones

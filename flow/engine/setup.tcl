@@ -74,6 +74,12 @@ set pin_layer M5
 set place_density 0.58
 # a macro input wire at least this long (um, bounding box) gets a strong driver
 set channel_wire 40.0
+
+# spare groups: one a tile of about this pitch (um) whose rows cover this share of it
+set spare_pitch 43.2
+set spare_row_share 0.10
+# every row within this distance of a group (um, Manhattan), for the layout check
+set spare_distance 50
 set timing_derate 0.05
 
 # clock tree and repair, in ps

@@ -17,7 +17,7 @@ QUAD_ENGINE_CHAINS ?= build/bse_engine/scan_chains.txt
 QUAD_ENV = QUAD_BUILD=$(QUAD_BUILD) QUAD_LIB_DIR=$(LIB_DIR) QUAD_THREADS=$(THREADS) QUAD_SDC=$(QUAD_FUNC_SDC) \
     QUAD_NETLIST=$(QUAD_BUILD)/synth.v QUAD_ENGINE_VIEWS=$(QUAD_ENGINE_VIEWS) QUAD_ENGINE_CHAINS=$(QUAD_ENGINE_CHAINS)
 
-.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-final quad-gds quad-early quad-equivalence quad-signoff \
+.PHONY: quad-synth quad-floorplan quad-place quad-spares quad-cts quad-grt quad-route quad-final quad-gds quad-early quad-equivalence quad-signoff \
     quad-clock-report
 
 quad-synth: $(QUAD_BUILD)/synth.v
@@ -55,9 +55,11 @@ $(QUAD_BUILD)/$(2).hash: $(QUAD_BUILD)/$(3).def $(QUAD_FLOW) $(QUAD_ENGINE_LIBS)
 	$$(content_hash)
 $(QUAD_BUILD)/$(2).def: $(QUAD_BUILD)/$(2).hash
 	$$(QUAD_ENV) /usr/bin/time -f '$(2): %e s' $$(LAYOUT) flow/quad/$(4).tcl > $(QUAD_BUILD)/$(2).log 2>&1 || (tail -20 $(QUAD_BUILD)/$(2).log; exit 1)
-	@grep -E '^(wns|tns|worst|Design area|route faults|wiring faults)' $(QUAD_BUILD)/$(2).log; tail -1 $(QUAD_BUILD)/$(2).log
+	@grep -E '^(wns|tns|worst|Design area|route faults|wiring faults|spares: [0-9])' $(QUAD_BUILD)/$(2).log; tail -1 $(QUAD_BUILD)/$(2).log
 endef
-$(eval $(call quad_stage,cts,cts,placed,cts))
+$(eval $(call quad_stage,spares,spared,placed,spares))
+$(QUAD_BUILD)/spared.hash: flow/spares.tcl
+$(eval $(call quad_stage,cts,cts,spared,cts))
 $(eval $(call quad_stage,grt,grt,cts,grt))
 $(eval $(call quad_stage,route,routed,grt,route))
 $(eval $(call quad_stage,final,final,routed,eco))

@@ -4,6 +4,7 @@ set engine_views $::env(QUAD_ENGINE_VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file normalize [info script]]]
 set tools_dir [file join [file dirname [file dirname $flow_dir]] tools]
+set common_flow_dir [file dirname $flow_dir]
 set engine_master bse_engine
 
 set_thread_count $::env(QUAD_THREADS)
@@ -71,6 +72,12 @@ set pin_layer_west M4
 # placement
 set place_density 0.45
 set timing_derate 0.05
+
+# spare groups: one a tile of about this pitch (um) whose rows cover this share of it
+set spare_pitch 43.2
+set spare_row_share 0.10
+# every row within this distance of a group (um, Manhattan), for the layout check
+set spare_distance 50
 
 # clock tree and repair, in ps
 set clock_skew 25
