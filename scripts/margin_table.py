@@ -34,6 +34,7 @@ CLASSES = [
     ("count memory read", "func", ENGINE | FLAT, "setup hold", "count read"),
     ("count increment with bypass", "func", ENGINE | FLAT, "setup hold", "count increment, bypass"),
     ("count write data and mask", "func", ENGINE | FLAT, "setup hold", "count write data, mask"),
+    ("builder table select to next code", "func", ENGINE | FLAT, "setup hold", "builder table select to next code"),
     ("code write-back", "func", ENGINE | FLAT, "setup hold", "code write-back"),
     ("codes memory read", "func", ENGINE | FLAT, "setup hold", "code read"),
     ("lengths memory read", "func", ENGINE | FLAT, "setup hold", "lengths read"),

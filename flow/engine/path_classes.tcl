@@ -80,6 +80,8 @@ proc engine_classes {prefix} {
         -to [objects pins [list ${engine}count_ram*.wr_data_q*/D ${engine}count_ram*.wr_mask_q*/D]]
 
     # code assignment
+    path_class "builder table select to next code" {setup hold} \
+        -from [objects cells ${engine}builder.codes_table*] -to [objects pins ${engine}builder.code_next*/D]
     path_class "code write-back" {setup hold} \
         -from [objects cells [list ${engine}length_ram.rdata* ${engine}code_ram.rdata* ${engine}builder.code_next*]] \
         -to [objects pins [list ${engine}code_ram.wdata_q*/D ${engine}builder.code_next*/D]]
