@@ -134,8 +134,11 @@ def main():
         wanted = Counter(mix)
         wanted[tie_master] += 1
         ok = in_region[region] > 0 and masters == wanted
+        placed = [component for component in members if component["placed"]]
+        centre = (f" at {sum(c['x'] for c in placed) / len(placed):.1f}, {sum(c['y'] for c in placed) / len(placed):.1f} um"
+                  if placed else "")
         line(ok, f"region {region[0]},{region[1]} ({area[region]:.0f} um2 of rows)",
-             f"{in_region[region]} spare cells placed in it, group of {sum(masters.values())} "
+             f"{in_region[region]} spare cells placed in it, group of {sum(masters.values())}{centre} "
              + ("with the planned mix" if masters == wanted else f"missing {dict(wanted - masters)}, extra {dict(masters - wanted)}"),
              f"{planned} spares and one {tie_master}")
     strays = sorted(set(groups) - set(regions))
