@@ -19,6 +19,8 @@ from scan_shift_check import (BUFFER, INVERTER, OUTPUT_PINS, TEMPLATE, CheckErro
 SCAN_FLOP = re.compile(r"^SDF")
 LATCH = re.compile(r"^D[HL]L")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+# spare flops stay off the chains (specification, Spare cells)
+SPARE = re.compile(r"^spare_\d+_\d+_")
 CONSTANT = re.compile(r"(\d+)'([bh])([0-9a-fA-FxzXZ_]+)")
 IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
 SEGMENT = re.compile(r"(\S+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)")
@@ -388,7 +390,9 @@ def check_chains(args):
     report.line(not loose and not twice, f"{engine.name} scan flops on no traced chain or on several",
                 f"{len(loose)} and {len(twice)}" + (f", first {(loose + twice)[0]}" if loose or twice else ""), 0)
     plain_flops = sorted(name for name, (master, pins) in engine.cells.items() if FLOP.match(master) and not SCAN_FLOP.match(master))
-    report.line(not plain_flops, f"{engine.name} flops without scan",
+    spares = [name for name in plain_flops if SPARE.match(name)]
+    plain_flops = [name for name in plain_flops if not SPARE.match(name)]
+    report.line(not plain_flops, f"{engine.name} flops without scan, spares aside ({len(spares)} spare flops)",
                 len(plain_flops) if not plain_flops else f"{len(plain_flops)}, first {plain_flops[0]}", 0)
     engine_latches = sorted(name for name, (master, pins) in engine.cells.items() if LATCH.match(master))
     report.line(None, f"{engine.name} latches", len(engine_latches), "none stated")
@@ -479,7 +483,9 @@ def check_chains(args):
     listed_names = {member[1] for chain in listing for member in chain["members"] if member[0] == "cell"}
     plain_flops = sorted(name for name, (master, pins) in top.cells.items()
                          if FLOP.match(master) and not SCAN_FLOP.match(master) and args.sync_pattern not in name)
-    report.line(not plain_flops, "top flops without scan outside the synchronizers",
+    spares = [name for name in plain_flops if SPARE.match(name)]
+    plain_flops = [name for name in plain_flops if not SPARE.match(name)]
+    report.line(not plain_flops, f"top flops without scan outside the synchronizers, spares aside ({len(spares)} spare flops)",
                 len(plain_flops) if not plain_flops else f"{len(plain_flops)}, first {plain_flops[0]}", 0)
     synchronizers = sorted(name for name, (master, pins) in top.cells.items() if FLOP.match(master) and args.sync_pattern in name)
     scanned = [name for name in synchronizers
