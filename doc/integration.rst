@@ -249,6 +249,61 @@ through the memories and for their minimum period. No stream port reaches a
 memory without a register between, so the budgets at the ports do not rest on
 the memories' views.
 
+Spare cells
+-----------
+
+Release 3.0 carries 12 groups of spare cells in each level, for a metal-only
+ECO. Every group has the same twelve cells and a tie-low cell (specification,
+Spare cells): a ``DFFHQNx1_ASAP7_75t_R`` on the clock tree, two
+``INVx2``, a ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``AOI22x1``, ``OAI22x1``, ``MAJx2`` and ``XOR2x1``, all LVT, and a
+``TIELOx1``. Their inputs are tied low through the group's tie cell and their
+outputs are open. An ECO that uses a gate moves its inputs from the tie net to
+the new nets. An ECO that uses a flop also moves its data input, and the flop
+stays off the scan chains.
+
+Instances are named ``spare_C_R_KIND_N`` after the tile's column and row, the
+cell's kind and its index (``spare_1_2_nand2_0``), with the tie cell
+``spare_C_R_tie`` and its net ``spare_C_R_low``. The table gives each group's
+centre in its level's own coordinates, as the layout check reads it from the
+layouts of release 3.0. In
+the top, an engine's coordinates are offset by its origin: (2.16, 35.64),
+(131.76, 35.64), (261.36, 35.64) and (390.96, 35.64) um for engines 0 to 3,
+all in R0.
+
+========  ==============  ========  ========  ============
+Level     Group           x (um)    y (um)    Flop clock
+========  ==============  ========  ========  ============
+engine    spare_0_0           22.5      24.3  ``clk``
+engine    spare_1_0           64.8      24.1  ``clk``
+engine    spare_2_0          106.3      23.9  ``clk``
+engine    spare_0_1           33.7      67.5  ``clk``
+engine    spare_1_1           65.0      67.9  ``clk``
+engine    spare_2_1          106.7      67.7  ``clk``
+engine    spare_0_2           26.3     115.2  ``clk``
+engine    spare_1_2           64.8     107.5  ``clk``
+engine    spare_2_2          105.6     111.3  ``clk``
+engine    spare_0_3           23.2     137.9  ``clk``
+engine    spare_1_3           64.8     138.0  ``clk``
+engine    spare_2_3          106.4     137.9  ``clk``
+top       spare_0_0           23.8      18.3  ``core_clk``
+top       spare_1_0           66.9      18.3  ``core_clk``
+top       spare_2_0          110.0      18.3  ``core_clk``
+top       spare_3_0          153.4      18.4  ``core_clk``
+top       spare_4_0          196.5      18.4  ``core_clk``
+top       spare_5_0          239.7      18.3  ``core_clk``
+top       spare_6_0          283.0      18.3  ``core_clk``
+top       spare_7_0          326.1      18.3  ``core_clk``
+top       spare_8_0          369.3      18.3  ``core_clk``
+top       spare_9_0          412.5      18.4  ``core_clk``
+top       spare_10_0         455.8      18.3  ``core_clk``
+top       spare_11_0         498.9      18.4  ``core_clk``
+========  ==============  ========  ========  ============
+
+Every row of the engine's logic area lies within 42.9 um (Manhattan) of a
+group, and every row of the top's strip within 37.8 um. The engines' four
+copies give the chip 48 engine groups in addition to the top's 12.
+
 Release 3.0 against 2.1
 -----------------------
 
@@ -279,15 +334,84 @@ reset
 engine reset                             each engine enters and leaves reset one cycle
                                          later
 abstracts and timing models              new at both levels, 2.1's kept in d27e02f
-1.4 GHz part                             served, as by 2.1
+1.4 GHz part                             served, as by 2.1 (The 1.4 GHz part)
 sign-off                                 not signed off, where 2.1 is
 =======================================  ===================================================
-
-A chip that runs ``core_clk`` at 1.4 GHz can keep 2.1's budgets (285 ps
-outside on the input stream), because every budget at 625 ps is tighter than
-at 714 ps and hold does not depend on the period.
 
 Against ``bse`` 1.1 and release 2.0, releases 2.1 and 3.0 answer a header beat
 with ``tlast`` by one status word without starting an engine, read
 ``s_axis_tuser`` only on the first beat of a packet, and accept no first beat
 while the order queue is full. The interface chapter gives these rules.
+
+The 1.4 GHz part
+----------------
+
+The chip's 1.4 GHz part (DDR5-5600) runs ``core_clk`` at 714 ps with release
+3.0's layouts, views and models. Its constraints are those of release 2.1,
+which differ from 3.0's only in the ``core_clk`` period, the ``s_axis``
+budgets, the crossing bound and the engine's pin shares. Release 3.0 is timed
+at 625 ps alone, and that closure covers each of these constraints.
+
+Both releases time the same corners (SS, TT and FF) with the same
+uncertainty (20 ps setup on ``core_clk``, 30 ps on ``out_clk``, 8 ps hold on
+both), the same derates, minimum delays of 0 at every port and the same
+exceptions apart from the crossing bound. The uncertainty and derates do not
+scale with the period, so a ``core_clk`` path within one cycle has 89 ps more
+setup slack at 714 ps, and its hold, checked against the edge that launches
+the data, does not change. The ``s_axis`` budgets are given in picoseconds in
+both releases (40% of the period, 285 ps and 250 ps), while the scan ports'
+budgets in functional mode and the engine's pin shares are fractions of the
+period. An outside budget that grows with the period is covered as long as
+the inside share does not shrink. On the ``s_axis`` ports the inside share is
+429 ps at 714 ps against the 375 ps at which 3.0 closed (specification,
+Stream budget), so 3.0's timing covers a chip at 714 ps that takes up to 339
+ps outside the block. 2.1's 285 ps is within that.
+
+==============================  ======================  ======================  ==============================================
+Constraint                      1.4 GHz part            Release 3.0             Why 3.0's closure covers it
+==============================  ======================  ======================  ==============================================
+``core_clk``                    714 ps                  625 ps                  89 ps more on every path within a cycle
+                                                                                (engine +29.1 ps in run 055, top flop to flop
+                                                                                +51.0 ps in run 056)
+minimum period in the models    at most 714 ps          622.9 ps at SS          91 ps below the part's period
+``s_axis`` inputs               285 ps outside,         250 ps outside,         54 ps more inside, so +68.5 ps (run 056)
+                                429 ps inside           375 ps inside           becomes +122.5 ps
+``s_axis_tready``               285 ps outside,         250 ps outside,         54 ps more inside, so +100.4 ps (run 056)
+                                429 ps inside           375 ps inside           becomes +154.4 ps
+``m_axis`` ports                ``out_clk`` 1.000 ns,   the same                the same constraint, closed in run 057
+                                500 ps outside
+crossing bound                  714 ps                  625 ps                  a path within 625 ps is within 714 ps
+scan ports, functional          30%, 214.2 ps outside   30%, 187.5 ps outside   62.3 ps more inside, and ``scan_out[15]``
+                                                                                keeps 300 ps on ``out_clk``
+scan shift                      10 ns, 3 ns budgets     the same                the same, with the crossing bound above
+lockup latches                  open 357 to 714 ps      open 312.5 to 625 ps    89 ps more into a latch, at least 44.5 ps
+                                                                                more out of it
+hold, both modes                8 ps uncertainty,       the same                independent of the period (engine +9.9 ps in
+                                minimum delays 0                                run 055, top +10.3 ps and flat +9.9 ps in
+                                                                                run 057)
+engine pin shares               25%, 35%, 15% outside   25%, 45%, 40% outside   3.0's engine closed with less inside than
+                                                                                2.1's shares leave at 714 ps
+==============================  ======================  ======================  ==============================================
+
+The crossing bound is the ``set_max_delay`` on every path between the two
+clocks in both modes: the FIFO's pointers and flags into the synchronizers,
+the FIFO words, the lockup latch ahead of the ``out_clk`` flops and the two
+reset inputs. The minimum period is that of ``core_clk`` in the top's SS
+model, committed from the layouts of runs 055 and 057. A lockup latch is
+transparent while its clock is low, so at 714 ps it opens 44.5 ps later and
+closes 89 ps later. A path launched when it opens has its hold checked
+against the rising edge half a period earlier, so its hold margin grows by
+44.5 ps, and every other hold check is unchanged.
+
+The engine's pin shares constrain the engine alone. The top times every path
+through an engine on the engine's models, and flat, so those paths gain 89
+ps like any other. Inside the engine, 3.0 closed with 469 ps on its inputs,
+344 ps on its outputs and 375 ps on ``rst_n``, and 2.1's shares leave 536,
+464 and 607 ps at 714 ps (specification, Engine port budgets).
+
+No constraint of the 1.4 GHz part falls outside 3.0's closure, but 3.0 has
+not been timed at 714 ps. The figures at 714 ps above are those at 625 ps
+moved by the change of period. The constraint files in the views are written
+for 625 ps, so a chip that times the block's netlist at 1.4 GHz must change
+``core_clk`` to 714 ps, the ``s_axis`` budgets to 285 ps and the crossing
+bound to 714 ps in its copy.

@@ -510,17 +510,19 @@ scan ports on the west edge on M4.
 Power grid
 ~~~~~~~~~~
 
-============  ==================================  =========  =============================
+============  ==================================  =========  ===========================================
 Layer         Shapes                              Level      Use
-============  ==================================  =========  =============================
+============  ==================================  =========  ===========================================
 M1, M2        rails on every row                  both       cells
 M5            0.12 um straps, 2.7 um pitch        engine     rails
 M5            0.12 um straps, 5.4 um pitch        top        rails
 M5            0.12 um straps, 1.08 um pitch       engine     over each memory, its M4 bars
 M6            0.288 um straps, 5.4 um pitch       both
 M7            0.544 um straps, 10.8 um pitch      both       the engine's supply pins
-M8, M9        1.2 um straps, 5.4 um pitch         top        M9 shapes are the pins
-============  ==================================  =========  =============================
+M8            1.7 um straps, 5.4 um pitch         top        a VSS and a VDD strap either side of the
+                                                             engines' mid-height
+M9            1.2 um straps, 5.4 um pitch         top        M9 shapes are the pins
+============  ==================================  =========  ===========================================
 
 The memories draw most of an engine's power, and a count memory is only 8.4
 um wide, so each memory has its own dense M5 straps. The rows in the 9 um
@@ -703,10 +705,18 @@ sign-off judges its own share, and a project check holds the sum of the two
 levels' drops per rail to 3%.
 
 The top's M8 and M9 stand at a quarter of the 21.6 um pitch of ``bse``.
-Sign-off places each engine's load on one node at its centre, so the top's
-drop there follows the nearest M8 strap. With each engine at 87.3 mW, the
-top's drop read 6.1% at 21.6 um, 2.2% at 10.8 um and 1.55% on VDD at 5.4 um
-(run 022).
+With each engine at 87.3 mW, the top's drop read 6.1% at 21.6 um, 2.2% at 10.8
+um and 1.55% on VDD at 5.4 um (run 022). The drop analysis draws each engine's
+current from its twelve M7 pins of each rail at the engine's mid-height (191.7
+um), so the top's worst node is there, and its drop follows the M7 run from
+that point to the nearest M8 strap of the rail. With 1.2 um M8 straps the
+nearest VDD strap was 1.24 um away, and at 99.2 mW an engine each M7 pin
+carried 7.2 mA over that run, about 8.8 of the 12.3 mV (1.76%) that run 057
+read on VDD. The M8 straps are therefore 1.7 um wide, the most that their 1.0
+um spacing leaves in the 5.4 um pitch, and they are placed so that the
+engines' mid-height lies in the middle of the gap between a VSS strap and the
+VDD strap above it, 0.5 um from each. The flow computes that offset from the
+engines' placed outline. M9 and the pins are unchanged.
 
 Functional ECO (release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -957,3 +967,71 @@ frames across the top's core, and its height by the band of symbol buffers
 and the 44 um logic strip. The first placement at 625 ps placed and routed
 the engine in that frame, at 62% utilization of the core after routing, so
 the frame and the top's outline are unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The next change to ``bse_quad`` is planned as a metal-only ECO, which can use
+only cells already in the base layers. Release 3.0 therefore places groups of
+spare cells at both levels. They are inserted by a stage of their own after
+placement (``spares``, between placement and the clock tree), so the RTL,
+the synthesized netlists, the proofs and the scan chains are those without
+spares.
+
+Each group holds twelve cells and a tie cell, all from the approved list, with
+no fractional drive and no SLVT flop:
+
+=========================  =====  ==========================================
+Cell                       Count  Use
+=========================  =====  ==========================================
+``DFFHQNx1_ASAP7_75t_R``   1      register, on the clock tree
+``INVx2_ASAP7_75t_L``      2      inversion, the select and output of a mux
+``BUFx4_ASAP7_75t_L``      1      repeater or hold delay
+``NAND2x1_ASAP7_75t_L``    1
+``NOR2x1_ASAP7_75t_L``     1
+``AND2x2_ASAP7_75t_L``     1
+``OR2x2_ASAP7_75t_L``      1
+``AOI22x1_ASAP7_75t_L``    1      with the two inverters, a 2-to-1 mux
+``OAI22x1_ASAP7_75t_L``    1
+``MAJx2_ASAP7_75t_L``      1      carry or vote, as in 2.1's ECO
+``XOR2x1_ASAP7_75t_L``     1      parity and compare
+``TIELOx1_ASAP7_75t_L``    1      ties every input of the group low
+=========================  =====  ==========================================
+
+The approved list has no mux cell, so the AOI22 and the two inverters form one.
+The gates are LVT so that a spare can also mend a path that proves slow.
+
+The count follows the ECOs seen in this project. Release 2.1's functional ECO
+added 70 cells to the top, all in the dispatcher and arbiter. Each level
+carries about twice that, 144 spare cells in 12 groups, so that a change of
+2.1's size still finds its cells when the nearest groups are partly used. The
+engine gets the same count as the top, because the size of a change follows
+the fix, not the size of the level. The spares add 156 cells to each level
+(0.4% of the engine's and 1.5% of the top's cells).
+
+The groups follow a grid over the core. The core is cut into tiles of about
+43.2 um (3 x 7 tiles of 41.76 x 43.97 um in the engine, 12 x 8 of 43.2 um at
+the top), and every tile whose free rows cover at least 10% of it gets one
+group. The group stands at the row point nearest the centre of the tile's
+free rows, where placement blockages are not counted. That gives 12 groups in
+the engine, four rows of three under the band, and 12 at the top, one every
+43.2 um along the strip. Every row of each level's logic area then has a group
+within 50 um (Manhattan), the bound that the layout check holds.
+
+Every input of a spare gate is tied to its group's tie-low cell, and every
+output is left open. The gates and the tie cells are ``dont_touch``, so repair
+leaves them alone. The spare flops are on the clock tree: each takes the clock
+net that clocks most registers of its tile (``clk`` in the engine, ``core_clk``
+in every top tile), so the tree builder balances it with its neighbours and a
+change that uses it needs no clock wiring. The cost is 12 clock pins a level.
+The flops are not ``dont_touch``, because the tree builder stops on a
+``dont_touch`` register. Their data input is tied low, and they are on no scan
+chain. A change that uses a spare flop leaves that flop out of the chains.
+
+The layout check (``make engine-check`` and ``make quad-check``) counts the
+spares of each group and each tile, and fails when a tile with rows has none,
+when a group differs from the mix, when an input is not on its tie cell or a
+flop has no clock, or when a row point lies farther than 50 um from every
+group. ``make spares-check-fault`` takes one group out of the top's layout
+and shows the check failing on that tile. The integration notes list where the
+groups stand.
