@@ -13,7 +13,9 @@ plan, and the released interface, specification, dispatcher and arbiter, and
 added E1 to E5. E1 and E2 are faults of the released dispatcher, which ``bse``
 1.1 shares. The speed grade of ``bse_quad`` at 1.6 GHz (release 3.0) was read
 the same way, given the requirements, the plan, 2.1's margin tables, RTL,
-constraints and limits, with 2.1's delays at 625 ps, and added S1 to S5. The findings, the fix now in the design and
+constraints and limits, with 2.1's delays at 625 ps, and added S1 to S5. The
+first full pass of release 3.0 was read the same way, given its run record and
+sign-off reports, and added F1 to F6. The findings, the fix now in the design and
 the test or run that covers each are listed below. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -318,6 +320,63 @@ their plusargs (``test=NAME``).
      - The locked ``header_alone``, ``headers`` and ``headers_busy`` runs;
        the assertion that the head register equals the queue's head entry,
        seen to fail on a head register that reloads the old slot (run 052)
+
+   * - F1
+     - The top's VDD drop is 1.76% of its 1.8% share (run 057), on typical-only
+       memory power. The worst node is each engine's mid-height, where the drop
+       analysis draws the engine's current from its M7 pins, and the M7 run of
+       1.24 um from there to the nearest VDD M8 strap carried about 8.8 of the
+       12.3 mV.
+     - medium
+     - The top's M8 straps are 1.7 um wide (the most that their 1.0 um spacing
+       leaves at 5.4 um), and they are placed so that the engines' mid-height
+       lies between a VSS and a VDD strap, 0.5 um from each.
+     - The top's sign-off (run 062): 1.06% VDD (was 1.76%) and 1.19% VSS (was
+       0.90%), sums 2.02% and 2.06% of 3%; the VSS rise is the cost of the
+       shared gap
+   * - F2
+     - Mutant 104 (the start slice's skid-select copy stuck at 0) survives on an
+       argument alone: the skid entry is never filled.
+     - low
+     - An immediate assertion after the start slice in the top RTL that its
+       skid entry is never loaded, with no logic of its own, evaluated in every
+       bench run. The mutant stays a listed survivor.
+     - ``make assertion-check``: a dispatcher that sends a second start to an
+       engine with one waiting fails it at 4,647 ns in ``test=edges``, which the
+       testbench alone passes (run 059); every bench run of runs 062 and 064
+   * - F3
+     - The faults planted for S1 (an input buffer place loaded while full) and
+       S5 (a stale head register) ran on scratch copies only.
+     - low
+     - Both are sign-off faults of the top's configuration
+       (``tests/faults/buffer_room_3.patch``, ``tests/faults/stale_head.patch``).
+     - ``faults`` 4 of 4 in every sign-off of the top (runs 059, 062 and 064);
+       each fails every bench run, first on its assertion
+   * - F4
+     - The margin table rests on the first pass's parasitics, and the engine's
+       worst path has no class of its own.
+     - low
+     - The table is taken again on the signed-off layouts, with the class
+       "builder table select to next code" beside 2.1's column.
+     - ``make margin-table`` on the parasitics of runs 061 and 062 (run 063):
+       the new class +22.5 ps setup and +91.5 ps hold, equal to the engine's
+       worst; ``runs/margins_3.0.txt``
+   * - F5
+     - The claim that 3.0 serves the 1.4 GHz part rested on one sentence.
+     - medium
+     - The integration notes show, constraint by constraint, how timing at
+       625 ps covers the 714 ps period, the 285 ps stream budget, the crossing
+       bound, ``out_clk``, the scan and lockup paths and hold, and name what a
+       chip must change in its own constraints.
+     - Integration notes, The 1.4 GHz part, against the release runs 061 to
+       064; no run at 714 ps
+   * - F6
+     - ``runs/signoff.csv`` still held rows of ``bse`` and ``bse_quad_eco``,
+       which main no longer builds.
+     - low
+     - The record keeps only ``bse_engine`` and ``bse_quad``. The released
+       designs' figures stay in d27e02f.
+     - ``record`` compared in the clean-checkout sign-off (run 064)
 
 The same reading worked four cases through the change without a fault. The
 worst 32 KiB block stays inside the block budget (the rows add up to

@@ -8,8 +8,8 @@ Four engines are built, each a placement of the hardened level
 ``bse_engine``, and they sustain 0.886 GB/s on 32 KiB blocks with
 ``core_clk`` at 1.6 GHz.
 
-This repository builds release 3.0 of ``bse_quad`` at both levels. Release 3.0 is in
-progress and is not signed off. The signed-off release is 2.1. The flat
+This repository builds release 3.0 of ``bse_quad`` at both levels, the
+version for chip integration at 1.6 GHz and at 1.4 GHz. The flat
 two-engine block ``bse`` (release 1.1) and releases 2.0 and 2.1 of
 ``bse_quad`` are built from commit d27e02f by ``make release-signoff
 RELEASE_COMMIT=d27e02f``, and their integration notes are kept in that commit.
@@ -71,7 +71,7 @@ figures.
 Both abstracts and all six models are committed under ``views/`` from the
 layouts that sign-off passes, and each level's sign-off run compares them
 with the built ones. The figures of release 3.0's views, its cell audits
-among them, are given in the run record of its first full pass.
+among them, are given in the run record of its closure and release.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same wires. They differ only in the last digits of some coupling
@@ -232,8 +232,8 @@ lockup latch where it enters and where it leaves an engine. Chains 0 to 14
 hold ``core_clk`` flops only, and chain 15 ends with a lockup latch and the
 ``out_clk`` flops of the output side, so that the shift across the two clock
 trees has no hold race. The synchronizer flip-flops are not scanned. The
-chain lengths of release 3.0 are given in the run record of its first full
-pass.
+chain lengths of release 3.0 are given in the run record of its closure and
+release. The spare flops are on no chain.
 
 In scan shift ``scan_en`` is 1 and both clocks come from the tester at 100 MHz
 in phase, so paths between them are timed as synchronous. These constraints
@@ -310,9 +310,9 @@ Release 3.0 against 2.1
 Release 3.0 has the function of release 2.1 and takes its place on the chip's
 floorplan. It runs ``core_clk`` at 625 ps where 2.1 ran at 714 ps, and the
 registers that this needed add cycles of latency but no loss of throughput
-(specification, Speed grade at 1.6 GHz). Its first full pass is being run,
-and at placement the flow's estimate gives +16.0 ps of setup slack at SS in
-the engine and +15.8 ps in the top.
+(specification, Speed grade at 1.6 GHz). It is signed off at both levels
+from a clean checkout with the release bars (run 064), and it is the version
+for chip integration, at 1.6 GHz and at 1.4 GHz (The 1.4 GHz part).
 
 =======================================  ===================================================
 Item                                     Release 3.0 against release 2.1
@@ -334,8 +334,13 @@ reset
 engine reset                             each engine enters and leaves reset one cycle
                                          later
 abstracts and timing models              new at both levels, 2.1's kept in d27e02f
+top grid                                 M8 straps 1.7 um wide where 2.1 had 1.2 um, at
+                                         the same 5.4 um pitch; M9 pins the same
+spare cells                              12 groups in each level, none in 2.1 (Spare
+                                         cells)
 1.4 GHz part                             served, as by 2.1 (The 1.4 GHz part)
-sign-off                                 not signed off, where 2.1 is
+sign-off                                 ``SIGNOFF PASS`` at both levels with the release
+                                         bars (run 064)
 =======================================  ===================================================
 
 Against ``bse`` 1.1 and release 2.0, releases 2.1 and 3.0 answer a header beat
@@ -371,14 +376,14 @@ ps outside the block. 2.1's 285 ps is within that.
 Constraint                      1.4 GHz part            Release 3.0             Why 3.0's closure covers it
 ==============================  ======================  ======================  ==============================================
 ``core_clk``                    714 ps                  625 ps                  89 ps more on every path within a cycle
-                                                                                (engine +29.1 ps in run 055, top flop to flop
-                                                                                +51.0 ps in run 056)
-minimum period in the models    at most 714 ps          622.9 ps at SS          91 ps below the part's period
-``s_axis`` inputs               285 ps outside,         250 ps outside,         54 ps more inside, so +68.5 ps (run 056)
-                                429 ps inside           375 ps inside           becomes +122.5 ps
-``s_axis_tready``               285 ps outside,         250 ps outside,         54 ps more inside, so +100.4 ps (run 056)
-                                429 ps inside           375 ps inside           becomes +154.4 ps
-``m_axis`` ports                ``out_clk`` 1.000 ns,   the same                the same constraint, closed in run 057
+                                                                                (engine +22.5 ps in run 061, top flop to flop
+                                                                                +49.8 ps in run 063)
+minimum period in the models    at most 714 ps          596.7 ps at SS          117 ps below the part's period
+``s_axis`` inputs               285 ps outside,         250 ps outside,         54 ps more inside, so +47.3 ps (run 063)
+                                429 ps inside           375 ps inside           becomes +101.3 ps
+``s_axis_tready``               285 ps outside,         250 ps outside,         54 ps more inside, so +69.6 ps (run 063)
+                                429 ps inside           375 ps inside           becomes +123.6 ps
+``m_axis`` ports                ``out_clk`` 1.000 ns,   the same                the same constraint, closed in run 062
                                 500 ps outside
 crossing bound                  714 ps                  625 ps                  a path within 625 ps is within 714 ps
 scan ports, functional          30%, 214.2 ps outside   30%, 187.5 ps outside   62.3 ps more inside, and ``scan_out[15]``
@@ -386,9 +391,9 @@ scan ports, functional          30%, 214.2 ps outside   30%, 187.5 ps outside   
 scan shift                      10 ns, 3 ns budgets     the same                the same, with the crossing bound above
 lockup latches                  open 357 to 714 ps      open 312.5 to 625 ps    89 ps more into a latch, at least 44.5 ps
                                                                                 more out of it
-hold, both modes                8 ps uncertainty,       the same                independent of the period (engine +9.9 ps in
-                                minimum delays 0                                run 055, top +10.3 ps and flat +9.9 ps in
-                                                                                run 057)
+hold, both modes                8 ps uncertainty,       the same                independent of the period (engine +10.4 ps in
+                                minimum delays 0                                run 061, top +11.0 ps and flat +10.4 ps in
+                                                                                run 062)
 engine pin shares               25%, 35%, 15% outside   25%, 45%, 40% outside   3.0's engine closed with less inside than
                                                                                 2.1's shares leave at 714 ps
 ==============================  ======================  ======================  ==============================================
@@ -397,7 +402,7 @@ The crossing bound is the ``set_max_delay`` on every path between the two
 clocks in both modes: the FIFO's pointers and flags into the synchronizers,
 the FIFO words, the lockup latch ahead of the ``out_clk`` flops and the two
 reset inputs. The minimum period is that of ``core_clk`` in the top's SS
-model, committed from the layouts of runs 055 and 057. A lockup latch is
+model, committed from the layouts of runs 061 and 062. A lockup latch is
 transparent while its clock is low, so at 714 ps it opens 44.5 ps later and
 closes 89 ps later. A path launched when it opens has its hold checked
 against the rising edge half a period earlier, so its hold margin grows by
