@@ -186,7 +186,42 @@ table, with 2.1's column, is ``runs/margins_3.0.txt``.
 Clean checkout and release bars (run 064)
 -----------------------------------------
 
-RELEASE_RESULT
+The record and the views were committed, and commit aa53b0e was cloned into
+a new folder with the lock beside it and an empty build folder. There, ``make
+signoff SIGNOFF_FLAGS=--release`` built both levels from nothing and signed
+them off with the release bars, in 6,768 s, while the margin table ran beside
+it:
+
+::
+
+    SIGNOFF PASS bse_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bse_quad: 32 passed; not applicable: frozen, antenna
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       18 of 18 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s      (engine: die area 40,451 um2, 40,450 to 40,452)
+    PASS  faults       4 of 4 items passed, 72 s
+    engine frame: PASS (0 failed)
+    engine scan chains: PASS (0 failed)
+    spares: PASS (0 failed)
+    memories: PASS
+    flat-equivalent utilization: PASS
+    pins: PASS
+    scan shift: PASS, simulation 134.6 s, total 138.7 s
+    flat timing: PASS
+    static drop of both levels: PASS
+    Verdict: EQUIVALENT (exit 0)  (engine and top)
+
+Every figure equalled run 061's and 062's (``record`` 17 of 17 at the engine,
+18 of 18 at the top), and ``rebuilt`` found the committed abstracts and models
+equal to the rebuilt ones at both levels, so the layouts repeat exactly at 8
+threads. The top's chain check passed with the spare flops counted apart. The
+clean checkout's cell audits show no removed cell and SLVT at 8.44% in the
+engine and 10.82% at the top (8.61% of 187,663 cells at all levels). The
+layout pictures under doc/images were drawn from this checkout's
+layouts (``make picture-levels``).
+
+CI from a clean clone with an empty ``HOME`` passed at 00388e2 in 2,260 s on
+three cores beside the release run, and again at the landing commit (run 065).
 
 Open
 ----

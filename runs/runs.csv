@@ -64,3 +64,9 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 056,cc78c4f (parasitics of 051 and 053),quad,margin table,0.0,0.0,9.8,,,,,make margin-table with the ten worst endpoints of each class beside 2.1's: s_axis +68.5 ps top (2.1 +19.4); slices into the engine pins +36.7 ps at the engine; reset register to rst_n +144.7 ps; engine worst +24.0 ps at u_builder.code_next; whole-design figures equal sign-off's; 560 s
 057,a1b7822 (views of 92ac3ab),quad,sign-off (routed),0.0,0.0,10.3,,0,10322,,make signoff-quad with --record: SIGNOFF PASS bse_quad 31 passed (record recording); levels on run 055; 405.6 mW with each engine at 99.24 mW; drop 1.76% VDD and 0.90% VSS of 1.8%; sums 2.72% and 1.78%; flat timing setup 0 ps (latch) hold +9.9 ps; mutants 29 of 30 and 19 of 20 (survivors 5 and 104); faults 2 of 2; scan shift and proof pass; 3645 s
 058,92ac3ab (clean clone),both,CI (.ci/run),,,,,,,,make ci from a clean clone with an empty HOME beside run 055: passed in 1480 s; quad bench coverage and mutants; both levels routed with routing and slack clean; early runs; own checks; scan shift; both proofs
+059,944b0bd,quad,assertions and faults,,,,,,,,start slice skid assertion fails at 4647.111 ns (test=edges) on a second start to a busy engine; make assertion-check 11.1 s; faults buffer_room_3 and stale_head fail every bench run; signoff --only faults 4 of 4 in 154 s; synthesis byte-identical with the assertion
+060,c7fdb95,both,routed (flow),0.0,0.0,10.7,,0,,,spare stage and top M8 1.7 um against the engines' mid-height: 12 groups of 13 cells at each level; engine placed +16.0 final +17.6 ps setup +10.7 ps hold; top placed +5.1 final 0 ps (latch) +11.3 ps hold; spares check pass (reach 42.9 and 37.8 um) and fails with one group out
+061,7be7fc9 (working build),engine,sign-off (routed),0.0,0.0,10.4,,0,38338,23907,make signoff with --record: SIGNOFF PASS bse_engine 29 passed; setup +22.5 ps SS; hold +10.4 ps FF; 99.16 mW; drop 0.96% VDD 0.87% VSS; mutants 28 of 30 and 18 of 20 (survivors 2 27 93 94); frame scan spares and proof pass
+062,7be7fc9 (working build),quad,sign-off (routed),0.0,0.0,11.0,,0,10375,,make signoff with --record: SIGNOFF PASS bse_quad 31 passed; 405.2 mW; drop 1.06% VDD 1.19% VSS (sums 2.02% and 2.06%); faults 4 of 4; flat timing pass; scan shift pass; chain check failed on the 12 spare flops of each level then passed with them counted apart (44bbfa2); 6987 s both levels
+063,aa53b0e (parasitics of 061 and 062),both,margin table,,,,,,,,builder table select to next code +22.5 ps setup +91.5 ps hold (engine worst); s_axis +47.3 ps; slices into the engine pins +24.8 ps at the engine; top flop to flop +49.8 ps; 720 s; runs/margins_3.0.txt
+064,aa53b0e (clean checkout),both,sign-off --release,0.0,0.0,10.4,,0,38338,,make signoff SIGNOFF_FLAGS=--release with the lock beside the checkout: SIGNOFF PASS bse_engine 30 passed and bse_quad 32 passed; rebuilt 4 of 4; record 17 of 17 and 18 of 18; goals; faults 4 of 4; every own check passes; SLVT 8.44% and 10.82%; 6768 s
