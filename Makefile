@@ -122,8 +122,8 @@ picture-levels: $(ENGINE_BUILD)/final.def $(QUAD_BUILD)/final.gds flow/picture.t
 	    --layers $(PLATFORM)/KLayout/asap7.lyp --width 800 --out doc/images/bse_quad_layout.png
 	@test -s doc/images/bse_engine_layout.png && test -s doc/images/bse_quad_layout.png
 
-# what every landing runs: model, builder unit test, macro pins, reset check, the admission assertion
-# against release 2.0's rule, then the quad's bench with coverage and mutants beside both levels' flows
+# what every landing runs: model, builder unit test, macro pins, reset check, the assertions against
+# release 2.0's admission rule and a second start to a busy engine, then the quad's bench with coverage and mutants beside both levels' flows
 # at full size through detailed routing
 ci:
 	python3 -m unittest discover -s model

@@ -406,8 +406,9 @@ Clock          Period     Contents
 The clocks are asynchronous. ``core_clk`` is half the chip's DDR5-6400 data
 clock and also clocks the front end, so the input needs no crossing. The
 same design serves the chip's 1.4 GHz part (714 ps, DDR5-5600) as well,
-because every budget at 625 ps is tighter than at 714 ps and hold does not
-depend on the period.
+because every path keeps at least as much time inside the block at 714 ps as
+at 625 ps and hold does not depend on the period (integration notes, The 1.4
+GHz part).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in each clock. Logic behind the synchronizers uses synchronous
