@@ -221,7 +221,8 @@ layout pictures under doc/images were drawn from this checkout's
 layouts (``make picture-levels``).
 
 CI from a clean clone with an empty ``HOME`` passed at 00388e2 in 2,260 s on
-three cores beside the release run, and again at the landing commit (run 065).
+three cores beside the release run, and in 1,283 s at 1b3810f on an idle machine
+(run 065).
 
 Open
 ----

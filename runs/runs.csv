@@ -70,3 +70,4 @@ run,commit,engines,stage,wns_ps,tns_ps,hold_ps,overflow,drc,synth_cells,area_um2
 062,7be7fc9 (working build),quad,sign-off (routed),0.0,0.0,11.0,,0,10375,,make signoff with --record: SIGNOFF PASS bse_quad 31 passed; 405.2 mW; drop 1.06% VDD 1.19% VSS (sums 2.02% and 2.06%); faults 4 of 4; flat timing pass; scan shift pass; chain check failed on the 12 spare flops of each level then passed with them counted apart (44bbfa2); 6987 s both levels
 063,aa53b0e (parasitics of 061 and 062),both,margin table,,,,,,,,builder table select to next code +22.5 ps setup +91.5 ps hold (engine worst); s_axis +47.3 ps; slices into the engine pins +24.8 ps at the engine; top flop to flop +49.8 ps; 720 s; runs/margins_3.0.txt
 064,aa53b0e (clean checkout),both,sign-off --release,0.0,0.0,10.4,,0,38338,,make signoff SIGNOFF_FLAGS=--release with the lock beside the checkout: SIGNOFF PASS bse_engine 30 passed and bse_quad 32 passed; rebuilt 4 of 4; record 17 of 17 and 18 of 18; goals; faults 4 of 4; every own check passes; SLVT 8.44% and 10.82%; 6768 s
+065,1b3810f (clean clone),both,CI (.ci/run),,,,,,,,make ci from a clean clone with an empty HOME on an idle machine: passed in 1283 s; both assertion cases; spares check on both levels and its failure with one group out; routing and slack clean at both levels; scan shift; both proofs

@@ -115,7 +115,7 @@ chain and spare checks and proof; then the top on the engine's views through
 detailed routing, its routing and slack checks, early run, memory,
 utilization, pin, spare and chain checks, the spare check run once more on the
 top's layout with one group taken out (it must fail), the scan shift through all 16 chains with the engine's
-netlist in them, and its proof. It took CI_TIME from a clean clone with an empty `HOME` at commit CI_COMMIT (run 065).
+netlist in them, and its proof. It took 21 minutes (1,283 s) from a clean clone with an empty `HOME` at commit 1b3810f (run 065).
 
 `make signoff` signs off both levels from what has changed up to the GDS and
 the views, the engine first and then the top, each with the project's own
