@@ -126,7 +126,9 @@ A table is built from the counts *C* of its 258 symbols.
 #. A two-queue merge builds the tree. The leaf queue holds the sorted symbols
    and the node queue the new nodes in the order they are made. Each of the
    257 steps takes the lighter head twice, the leaf on a tie, and makes a node
-   of the sum. The step records how many of its two children were nodes.
+   of the sum. Leaves are compared and summed with their true weights, and the
+   key sets only their order. The step records how many of its two children
+   were nodes.
 #. The number of leaves at each depth follows from those records alone.
    Nodes are taken from the node queue in the order they were made, so depth
    does not increase with node number, and a walk from the root (node 256)
@@ -138,9 +140,10 @@ A table is built from the counts *C* of its 258 symbols.
 #. Lengths are handed out along the sorted order, the longest to the lightest
    symbols.
 
-The key loses at most a quarter of a weight's value, so the tree is a
-Huffman tree of weights within 25% of the true ones. The result is always a
-valid prefix code of at most 17 bits, complete unless the limit acted.
+Because the key orders weights only to within a quarter of their value,
+leaves whose weights share a key can enter the merge out of weight order, so
+the tree need not be a Huffman tree of the true weights. The result is always
+a valid prefix code of at most 17 bits, complete unless the limit acted.
 
 Canonical codes
 ~~~~~~~~~~~~~~~
@@ -357,6 +360,8 @@ emission                    *n* + at most 3,700         header, selectors, lengt
 
 The rows add up to 6\ *n* + 39,700, so a block takes at most
 6\ *n* + 40,000 cycles of engine time, or 236,608 cycles for 32,768 bytes.
+The budget assumes that the input offers a block's bytes at one a cycle;
+cycles in which a block's bytes are not offered add to its time.
 The four engines sustain 4 x 32,768 B x 1.6 GHz / 236,608 = 0.886 GB/s, and
 0.776 GB/s at 1.4 GHz. The input stream is busy for
 *n* cycles of each block, so four engines occupy it for 4\ *n* of every
