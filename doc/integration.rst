@@ -202,18 +202,24 @@ Resets
 ------
 
 ``core_rst_n`` and ``out_rst_n`` are active low and asynchronous. Each must be
-held low for at least 4 cycles of each running clock (4 ns in functional
-mode, 40 ns in scan shift). Shorter pulses are not supported.
+held low for at least 4 cycles of each clock, with both clocks running during
+those cycles, at power-up too (4 ns in functional mode, 40 ns in scan shift).
+Shorter pulses are not supported.
 
 * Under ``core_rst_n`` alone ``s_axis_tready`` falls at the assertion and
-  stays low after the release until the output FIFO has been cleared on both
-  sides. The output side finishes the word on offer first, so this time has
-  no bound while the DMA holds ``m_axis_tready`` low.
+  stays low after the release until the word on offer and the abort word, if
+  one is sent, have been taken at ``m_axis`` and the output FIFO has been
+  cleared, so this time has no bound while the DMA holds ``m_axis_tready``
+  low. The interface chapter (Resets) gives which words still leave.
 * Under ``out_rst_n`` alone ``m_axis_tvalid`` falls at the assertion. The
   receiver must treat ``out_rst_n`` as the end of any partial packet. When the
   reset has cost words, the first packet after it is a single abort word.
+  Packets accepted shortly before the assertion can be lost with the FIFO's
+  words; the interface chapter (Resets) bounds that time.
 * When both resets are asserted together no abort word is sent, and the
-  receiver starts from an empty state.
+  receiver starts from an empty state. Resets that overlap, or one that comes
+  before the other's abort word has left, end the same way, except that one
+  abort word can still come first.
 
 Configuration after reset
 -------------------------

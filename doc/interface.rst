@@ -80,8 +80,8 @@ Header-only packet
 A header beat with ``tlast`` = 1 and ``s_axis_tuser`` = 0 is a header-only
 packet. No engine starts and pacing is not started. It is answered, in input
 order, by one status word, described under Status word. It waits for neither
-an engine nor pacing, only for a free order-queue entry, as a configuration
-does.
+an engine nor pacing, only for a free order-queue entry and room in the input
+buffer, as a configuration does (Order and shared resources).
 
 Beats inside a packet
 ~~~~~~~~~~~~~~~~~~~~~
@@ -123,7 +123,8 @@ Bits   Field       Meaning
 =====  ==========  =================================================================
 
 A configuration error status is a packet of one status word with CFG = 1, the
-current stream ID, and every other field 0. The status word of a header-only
+stream ID in force when the configuration was accepted, and every other field
+0. The status word of a header-only
 packet has LEN = 1, ORG as for any header (1 when the origin pointer is not
 less than *n*), the header's tag, the stream ID in force when the header was
 accepted, and every other field 0 (no data words, bit length 0, CRC 0). An
@@ -189,11 +190,19 @@ several engines idle                  the lowest-numbered idle enabled engine ta
 output order                          packets leave in the order their first beats were accepted
                                       (headers, header-only beats and rejected configurations),
                                       never interleaved
-a short block behind a long one       its packet waits for the long block's packet
+a short block behind a long one       its packet waits for the long block's packet, and its engine
+                                      stays busy until its packet has left it
 header with no engine free            the header beat is not accepted until an enabled engine is
-                                      idle and pacing allows the start, a configuration or
-                                      header-only beat in its place is accepted as soon as the
-                                      order queue has a free entry
+                                      idle, pacing allows the start, the order queue has an entry
+                                      and the input buffer is empty, the block ahead fed to its
+                                      engine; it is accepted at most 3 ``core_clk`` cycles after
+                                      the last of these. A configuration or header-only beat in its
+                                      place is accepted at most 3 ``core_clk`` cycles after the last
+                                      of these: it is offered, the order queue has an entry for it
+                                      and for each beat ahead of it in the input buffer, and at most
+                                      one beat is held in the input buffer. The input buffer empties
+                                      at one byte a cycle while the dispatcher feeds the block ahead,
+                                      the missing bytes of an early ``tlast`` included
 block starts                          a block starts no sooner than the previous block's *n* plus
                                       3,700 ``core_clk`` cycles after the previous start
 configuration against blocks          it applies from the next header on, blocks already
@@ -201,11 +210,16 @@ in flight                             dispatched keep their stream ID
 order queue full (8 entries)          no header, header-only or configuration beat is accepted
                                       until an entry leaves. Each packet takes an entry when its
                                       first beat is accepted, and the entry leaves when the packet's
-                                      status word is written into the output FIFO. With
-                                      ``m_axis_tready`` held low, the FIFO's 16 words and the 8
-                                      entries hold 24 packets of one status word, and
-                                      ``s_axis_tready`` stays 0 from the acceptance of the 24th
-                                      until a word leaves at ``m_axis``
+                                      status word is written into the output FIFO. A configuration
+                                      that is applied takes no entry. With ``m_axis_tready`` held
+                                      low, the FIFO's 16 words and the 8 entries hold 24 packets of
+                                      one status word, and ``s_axis_tready`` stays 0 from the
+                                      acceptance of the 24th until a word leaves at ``m_axis``
+status word without an engine         a header-only or configuration error status word is written
+                                      into the output FIFO 3 ``core_clk`` cycles after the status
+                                      word of the packet ahead of it was written, or 4 after its own
+                                      beat was accepted if the order queue and the input buffer were
+                                      empty, given a free FIFO word
 same symbol counted back to back      every update is counted, the count path forwards updates in
                                       flight
 symbol-buffer banks                   each engine's phases use the banks exclusively, except the
@@ -225,13 +239,17 @@ takes the third place. Release 3.0 differs from release 2.1 at the ports only
 in timing.
 
 ==============================================  ==================================================
-Item                                            Release 3.0 against release 2.1
+Item                                            Release 3.0, and against release 2.1
 ==============================================  ==================================================
 input buffer                                    three beats, where 2.1 held two
 acceptance of a packet's first beat to the      one ``core_clk`` cycle more
 packet's first output word
-first ``s_axis_tready`` after the release of     one ``core_clk`` cycle later
-``core_rst_n``
+first ``s_axis_tready`` after the release       a configuration or header-only beat on offer is
+of ``core_rst_n``                               accepted at most 4 ``core_clk`` cycles after the
+                                                FIFO has been cleared on both sides, and a header
+                                                at most 135, because the engines first clear their
+                                                count memories; one ``core_clk`` cycle later than
+                                                in 2.1
 ==============================================  ==================================================
 
 Resets
@@ -243,16 +261,36 @@ block. No port accepts a transfer while the logic behind it is in reset.
 ==========================  =====================================================================
 Reset                       What it does
 ==========================  =====================================================================
-``core_rst_n`` alone        Engines, dispatcher, order queue and arbiter are reset and every block
-                            in them is lost. ``s_axis_tready`` falls at the assertion. The output
-                            side completes the word on offer (held until accepted), discards the
-                            words left in the FIFO, and ends an open packet with an abort word.
-                            ``s_axis_tready`` stays 0 until the FIFO is cleared on both sides.
+``core_rst_n`` alone        Engines, dispatcher, order queue and arbiter are reset and every
+                            block in them is lost. ``s_axis_tready`` falls at the assertion.
+                            Words that reach ``m_axis`` within 7 ``out_clk`` cycles of the
+                            assertion leave as usual, and the last of them is completed (held
+                            until accepted): the output side reads the FIFO until the reset has
+                            crossed to it, at most 4 ``core_clk`` and 4 ``out_clk`` cycles after
+                            the assertion. It then discards the words left in the FIFO and ends
+                            an open packet with an abort word. ``s_axis_tready`` stays 0 until
+                            the word on offer and the abort word, if one is sent, have been taken
+                            at ``m_axis`` and the FIFO has been cleared.
 ``out_rst_n`` alone         The FIFO read side is reset and ``m_axis_tvalid`` falls at the
-                            assertion. Words in the FIFO are lost. After the release, if a packet
-                            lost words, the rest of it is discarded and one abort word is sent.
-                            Engines and dispatcher keep working.
+                            assertion. Words in the FIFO are lost, and so are the words written
+                            into it until the reset reaches the write side, at most 4 ``out_clk``
+                            and 3 ``core_clk`` cycles after the assertion (5.9 ns with
+                            ``core_clk`` at 1.6 GHz). From then no word is written until the FIFO
+                            has been cleared after the release, and words written after that are
+                            kept. A packet of which a word had entered the FIFO counts as having
+                            lost words. After the release, if a packet lost words, the rest of it
+                            is discarded and one abort word is sent, the first word written after
+                            the clear. The abort word takes a FIFO word, so with
+                            ``m_axis_tready`` held low 23 packets of one status word fit behind
+                            it. Engines and dispatcher keep working.
 both                        Everything is reset. No abort word is sent.
+overlapping, or one soon    The two resets asserted at different times with their low times
+after the other             overlapping, or the second asserted before the first one's abort word
+                            has left and the FIFO has been cleared: each acts as alone until the
+                            second is asserted, and the end is as for both. Every packet in
+                            flight is lost, apart from words that have already left, and nothing
+                            accepted after the last release is lost, except that one abort word
+                            can still come first.
 ==========================  =====================================================================
 
 ``m_axis_*`` change only on ``out_clk`` edges under ``core_rst_n`` alone.
