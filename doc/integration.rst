@@ -214,8 +214,8 @@ Shorter pulses are not supported.
 * Under ``out_rst_n`` alone ``m_axis_tvalid`` falls at the assertion. The
   receiver must treat ``out_rst_n`` as the end of any partial packet. When the
   reset has cost words, the first packet after it is a single abort word.
-  Packets accepted shortly before the assertion can be lost with the FIFO's
-  words; the interface chapter (Resets) bounds that time.
+  Packets accepted shortly before or after the assertion can be lost with the
+  FIFO's words; the interface chapter (Resets) bounds that time.
 * When both resets are asserted together no abort word is sent, and the
   receiver starts from an empty state. Resets that overlap, or one that comes
   before the other's abort word has left, end the same way, except that one
